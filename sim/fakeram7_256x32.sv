@@ -1,0 +1,26 @@
+// Simulation model of the kit's fakeram7_256x32 with plain writes; rd_out is unknown except after a read
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  // read port
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+    else
+      rd_out <= 'x;
+  end
+
+endmodule
