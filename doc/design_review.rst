@@ -1,0 +1,194 @@
+Mealhada-SPMV design review
+===========================
+
+Before any design work, the plan was reviewed from the requirements and the plan alone. The review
+worked concrete cases through the plan and recomputed its budgets, and it kept only faults with a
+failing case. Each finding below was fixed in the specification. The tests are runs of the top-level
+testbench unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Rows of 2 or 3 nonzeros without conflicts. A slot could wait up to 7 cycles in ISS for a result
+       FIFO entry, so its x operand reached the multiplier in cycle 10 against the limit of 5.
+     - The credit is checked as a slot moves from DEC to ISS, counting the slot already in ISS. ISS
+       then waits on bank conflicts alone.
+     - Assertion in spmv_gather that a conflict-free slot loads its lane operand registers within 5
+       cycles of entering ISS, on the short_rows and peak runs.
+   * - R2
+     - high
+     - WINDOW_ROWS of 40 with rows 32 to 39 empty. The second group is four header beats with no slot,
+       so MATRIX never ended, or the next LOAD began with header beats still at the port and every
+       later window was a group off. WINDOW_ROWS of 0 hung as well.
+     - MATRIX ends when the TLAST of the window's last group has left DEC and ISS holds no slot of the
+       window. WINDOW_ROWS outside 1 to 256 is refused with PSLVERR, and its reset value is 256.
+     - sizes (windows of 1 empty row, of 40 rows with an empty second group and of 33 rows, each
+       followed by a full window checked bit for bit, under the watchdog), registers.
+   * - R3
+     - high
+     - presetn pulsed with no APB traffic. The register file's clock gate stayed closed, so RUN and
+       WINDOW_ROWS kept their values through the synchronous reset and the engine ran on. Lane flops
+       behind closed gates missed rst_n in the same way.
+     - Each clock gate's enable includes its domain's synchronized reset, and a reset must last the
+       synchronizer depth plus two edges.
+     - reset_pclk mid-window without APB traffic (registers read back at reset values, engine stops
+       after that window), reset_clk with lane FIFOs not empty (next window exact, no duplicate flag),
+       both also on the netlist.
+   * - R4
+     - high
+     - RUN cleared, WINDOW_ROWS changed and RUN set within 60 ns during group 2 of a 256-row window.
+       The new size was taken mid-window and the engine hung or misframed. Clearing RUN during a LOAD
+       abandoned the x load and misaligned the next one.
+     - RUN and WINDOW_ROWS are sampled only when a window is about to start, and a window whose LOAD
+       has begun always finishes. A WINDOW_ROWS write while RUN is 1 is refused with PSLVERR. busy
+       shows from a CTRL write until a later event round arrives.
+     - registers, toggling RUN and changing WINDOW_ROWS within 60 ns in group 2 and halfway through a
+       LOAD, checking every window and that the new size applies from the next one.
+   * - R5
+     - medium
+     - STALLS and the W1C bits of STATUS were copied from clk as snapshots, and no clear went back to
+       clk, so a cleared bit came back with the next snapshot and STALLS never cleared.
+     - The clk side sends events (error bits set and stall cycles counted since its last answer) and
+       zeroes them as it answers. STATUS and STALLS live on pclk, so a clear acts at once.
+     - registers (each error and some stalls raised, cleared, read in the next access and after 1 us),
+       repeated across a pclk reset in reset_pclk.
+   * - R6
+     - medium
+     - Four windows of 3-nonzero rows. A model counting beats and conflict stalls predicted 1,536
+       cycles against about 1,990 in the block, 30% outside the 2% limit. The plan gave no credit rule
+       and no start or end of the count.
+     - N runs from the first accepted x beat to the last result beat with every TVALID and TREADY
+       high. The specification gives the full cycle rule and the model follows it.
+     - workload (N and M printed), and conflicts, short_rows, length8 and sizes with N equal to M
+       exactly.
+   * - R7
+     - medium
+     - Rows of exactly 8 nonzeros without conflicts and 4-entry lane FIFOs. Credits came back about
+       32 cycles after a burst of four sums, so the last slot of each following group was held and
+       peak fell to 7.6 to 7.9 nonzeros per cycle.
+     - The FIFO depth is derived from the credit loop, which needs 5 entries. The specification sets
+       6.
+     - peak, length8, and the lane credit assertion that no credit hold occurs at L = 8.
+   * - R8
+     - medium
+     - The core was sized at 46% of the final 48,000 cells, which include about 9,500 buffers that do
+       not exist at floorplan, so the starting utilization would have read 40%.
+     - The core is sized from the synthesized scan netlist plus the macros at 46%, about 166 x 119 um
+       on the estimate.
+     - tests/flow/check_floorplan (utilization on the floorplan database), with signoff's
+       utilisation_pct recorded beside it.
+   * - R9
+     - medium
+     - A group whose TLAST came one beat late. The extra beat was read as a header (a row length of
+       16,256), and the engine consumed 65,028 beats of later windows. An early TLAST, or an x load
+       with TLAST off beat 255, misframed in the same way.
+     - A group always ends at its TLAST. Rows whose last slot did not arrive write nothing, beats past
+       4 + 4L are dropped, and the format bit is set. An x load ends at TLAST or beat 255 and drops
+       beats up to TLAST.
+     - framing (a group one beat short and one beat long, an x load one beat short and one long, in
+       mid-stream and in the last window, each followed by a good window checked bit for bit, flags
+       checked).
+   * - R10
+     - medium
+     - presetn released and a CTRL write begun in the same pclk cycle. The registers were still in
+       synchronous reset when the access completed with PREADY 1, so the write was lost while the
+       port reported success.
+     - s_apb_pready is 0 while the synchronized presetn is asserted.
+     - reset_pclk, with an access in the first cycle after presetn rises at several release phases,
+       each read back.
+   * - R11
+     - low
+     - Rows of 8 nonzeros. The next group's header for chunk c overwrote the header store 1 + c cycles
+       after the last slot left DEC, but the sum reached the FIFO 7 + c cycles later, so a row index
+       read at the FIFO belonged to the next group.
+     - The row index travels with the last flag from DEC.
+     - random (random row permutations, at least two groups per window).
+   * - R12
+     - low
+     - Two rows of one window with index 9. The value that the drain returned depended on the
+       writer's round-robin state, which the model does not track.
+     - Which value stays is free, and the duplicate flag is set.
+     - duplicates (duplicates within one slot and across groups, either value accepted, flag
+       checked).
+   * - R13
+     - low
+     - Reserved M7 tracks are 0.192 um apart, so any M7 power strap wider than 0.032 um covered a
+       reserved track.
+     - M7 power is single-track wires on free tracks where M8 straps cross M6 straps.
+     - tests/flow/check_floorplan (no M7 shape on a reserved track), and signoff's drc, routing and
+       ir checks.
+
+The same review found these parts sound: the 3-cycle gather path, the two-entry input buffer, the
+spacing of at least four cycles between slots of one chunk under stalls and at group and window
+edges, the conflict rule and the STALLS count, the floating-point rules as a basis for a bit-exact
+model, two back-to-back windows with a ready consumer, the turn from MATRIX to LOAD, the port and SRAM
+timing budgets, the crossbar track count with a third of M7 reserved, the west pin density, the SLVT
+cap, IR drop with supply pins on M9, and the run time and memory of a flat run.
+
+Second review
+-------------
+
+The specification was then read against the requirements and the plan in the same way. Nothing was
+run for this pass. It found six more cases, and each was decided in the specification. A test marked
+planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - WINDOW_ROWS of 32 and an empty next group. Matrix beats of the next window could pass the
+       decoder before that window's MATRIX phase.
+     - The input stage counts TLASTs and accepts exactly the window's G groups, so later beats wait at
+       the port.
+     - Planned: back-to-back 32-row windows including an empty group, in the bench and in the model's
+       cases.
+   * - S2
+     - high
+     - A reset of pclk alone changed WINDOW_ROWS while the clk side still saw RUN at 1 and could start
+       a window.
+     - RUN is reset first and WINDOW_ROWS one pclk cycle later. The clk side sees RUN fall within
+       three clk cycles (3.3 ns), well inside those 10 ns.
+     - reset_pclk at a window boundary.
+   * - S3
+     - medium
+     - STATUS busy had no path from the engine, so software could not tell when the last window had
+       drained.
+     - Each event round carries the engine's active level. busy is the level of the last round, or 1
+       after a CTRL write until a round that began after it arrives.
+     - registers, polling busy after RUN is cleared.
+   * - S4
+     - high
+     - A short x load could bring the next MATRIX forward while results of the previous window were
+       still in the lane FIFOs, so the two windows' results mixed in one buffer.
+     - WAIT ends only when every credit of the previous window has returned.
+     - framing, with a one-beat x load after a window of rows of length 8.
+   * - S5
+     - medium
+     - The shortest legal rst_n pulse could pass unseen by the pclk side, and the clk reset event was
+       lost.
+     - A reset must stay low for the synchronizer depth plus two edges of both clocks (40 ns). The
+       pclk side abandons a round while it sees the clk reset, and after its reset the clk side answers
+       only a request that it has first seen low.
+     - reset_clk with 40 ns pulses at several phases of a round.
+   * - S6
+     - medium
+     - The raw rst_n drove the stream handshakes, so s_mat_tready, s_x_tready and m_res_tvalid could
+       change between clk edges.
+     - Each of the three is its flop ANDed with the synchronized reset, so it changes only after a clk
+       edge.
+     - reset_clk, checking that those outputs change only at clk edges.
