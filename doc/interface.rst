@@ -417,10 +417,12 @@ seen RUN at 0 and then 1. Writing RUN 0 then 1 is therefore the way to restart a
 Register port
 -------------
 
-The APB port has zero wait states. s_apb_pready is 1 in every cycle in which the synchronized presetn
-is released, so every access completes in its first access cycle (PSEL and PENABLE high). A write
+The APB port has zero wait states. s_apb_pready is 1 at all times except during a pclk reset, so every
+access completes in its first access cycle (PSEL and PENABLE high). A write
 takes effect at the pclk edge that ends the access. s_apb_prdata and s_apb_pslverr are valid in that
-cycle. While the synchronized presetn is asserted, s_apb_pready is 0 and an access waits.
+cycle. s_apb_pready is 0 while the synchronized presetn is asserted and for one pclk cycle after,
+because WINDOW_ROWS leaves reset one cycle after the other registers. An access in those cycles
+waits.
 
 An access answers with s_apb_pslverr 1 and changes no register in these cases:
 
@@ -497,7 +499,7 @@ outcome. The sections below give the detail.
    * - RUN written so that it reaches clk within three clk cycles of a window start
      - whether one more window starts is free
    * - CTRL write in the cycle a round arrives
-     - busy shows 1 until the next round
+     - busy shows 1 until a round that began after the write has arrived
    * - STATUS W1C write in the cycle an event arrives
      - the arriving event is kept (the bit stays set)
    * - STALLS write in the cycle a count arrives
