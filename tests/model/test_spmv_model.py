@@ -213,6 +213,36 @@ class Framing(unittest.TestCase):
         self.assertEqual(case.timing.x_handshakes, list(range(257)))
 
 
+class OffsetRange(unittest.TestCase):
+
+    def test_active_lanes_only(self):
+        entries = x_entries()
+        rows = [(0, [(ONE, 2048 * 3 + 9)])]
+        idle = lambda chunk, slot, lane: 0xFFFF << 16
+        case = evaluate_case(x_load_beats(entries), window_beats(rows, 1, filler=idle), [1])
+        self.assertEqual(case.errors, spmv_model.ERROR_OFFSET_RANGE)
+        self.assertEqual(case.windows[0].result_beats()[0][0], [fmul(ONE, entries[9])])
+
+        rows = [(0, [(ONE, 9)])]
+        case = evaluate_case(x_load_beats(entries), window_beats(rows, 1, filler=idle), [1])
+        self.assertEqual(case.errors, 0)
+        self.assertEqual(case.stalls, 0)
+
+
+class BufferWait(unittest.TestCase):
+
+    def test_third_window_waits_for_first_buffer(self):
+        # one-beat x loads leave WAIT early, so window 2 must wait for buffer 0 to drain
+        rows = [(5, [(ONE, 3)])]
+        x_beats = [Beat(x_load_beats(x_entries())[0].data, True)] * 3
+        case = evaluate_case(x_beats, window_beats(rows, 256) * 3, [256] * 3)
+        events = case.timing.events
+        drain_start = [cycle for cycle, name, window in events if name == "drain" and window == 0][0]
+        self.assertIn((drain_start + 257, "matrix", 2), events)
+        self.assertEqual(case.errors, spmv_model.ERROR_X_FORMAT)
+        self.assertEqual(len(case.timing.result_cycles), 768)
+
+
 class Duplicates(unittest.TestCase):
 
     def test_candidates_and_flag(self):
