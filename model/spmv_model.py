@@ -24,17 +24,15 @@ ERROR_X_FORMAT = 1 << 5
 
 # Readings of the specification
 #
-# The model takes these choices where the specification leaves a detail open. Each one is the
-# behaviour of a direct hardware implementation of the numbered cycle rules.
+# Details that the specification leaves open are settled here, in one place, so that a changed
+# reading changes the model and the cases together.
 class Reading:
     # the duplicate error looks at all 256 written flags, rows at or above WINDOW_ROWS included
     DUPLICATE_ABOVE_WINDOW_ROWS = True
-    # a late TLAST drops the extra beats without an offset check on them
-    CHECK_OFFSETS_OF_DROPPED_BEATS = False
-    # credits popped in cycle k are usable by the DEC to ISS check from cycle k + 1
-    CREDIT_RETURN_DELAY = 1
     # the peak span counts dropped beats as slot time, only header beats are taken off
     PEAK_SUBTRACTS_DROPPED_BEATS = False
+    # the peak span includes both the first and the last slot beat handshake
+    PEAK_SPAN_INCLUSIVE = True
 
 
 @dataclass(frozen=True)
@@ -580,4 +578,5 @@ class CycleModel:
         removed = ("header", "dropped") if Reading.PEAK_SUBTRACTS_DROPPED_BEATS else ("header",)
         taken_off = sum(1 for cycle, kind in self.matrix_handshakes if first <= cycle <= last and kind in removed)
         nonzeros = sum(window.nonzeros for window in self.windows)
-        return nonzeros / (last - first + 1 - taken_off)
+        span = last - first + (1 if Reading.PEAK_SPAN_INCLUSIVE else 0)
+        return nonzeros / (span - taken_off)
