@@ -417,8 +417,41 @@ def random_case():
     return Case("random", x_beats, matrix_beats, [96] * 3)
 
 
+def turns_case():
+    """Windows of 32 rows back to back: an empty window between full ones, then a one-beat x load
+    right after a window of rows of length 8, whose results are still in the lanes."""
+    generator = random.Random(111)
+    window_rows = 32
+    x_beats, matrix_beats = [], []
+
+    def window(length_of):
+        order = sorted_window(generator, window_rows, length_of)
+        return window_beats(place_rows(order, banded_offsets, generator), window_rows)
+
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(lambda: generator.randint(1, 6))
+
+    # one group of four header beats only
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(lambda: 0)
+
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(lambda: generator.randint(1, 6))
+
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(lambda: 8)
+
+    # x load ended by TLAST on its first beat: words 1 to 255 keep the previous window's entries
+    x_beats += x_load_beats(x_window(generator), 1)
+    matrix_beats += window(lambda: generator.randint(1, 6))
+
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(lambda: generator.randint(1, 6))
+    return Case("turns", x_beats, matrix_beats, [window_rows] * 6)
+
+
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
-         sizes_case, framing_case, duplicates_case, offsets_case, random_case]
+         sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case]
 
 
 # Files
