@@ -38,18 +38,18 @@ module spmv_decoder #(
   localparam int CREDIT_BITS = $clog2(DEPTH + 1);
 
   // lane fields of the oldest beat
-  logic [7:0][15:0] field_low;
-  logic [7:0][15:0] field_high;
-  logic             beat_nonzero;
+  logic [15:0] field_low [LANES];
+  logic [15:0] field_high [LANES];
+  logic        beat_nonzero;
 
   always_comb begin
+    beat_nonzero = 1'b0;
     for (int i = 0; i < LANES; i++) begin
       field_low[i] = in_data[32 * i +: 16];
       field_high[i] = in_data[32 * i + 16 +: 16];
+      beat_nonzero = beat_nonzero || field_low[i] != 16'd0;
     end
   end
-
-  assign beat_nonzero = field_low != '0;
 
   // group framing
   logic        header_phase;
@@ -158,10 +158,10 @@ module spmv_decoder #(
 
   // Header beats arrive in chunk order and no slot is decoded before the fourth, so the store shifts
   // by one chunk on every header beat and needs no write select. Its clock runs only then.
-  logic                  store_clk;
-  logic                  store_enable;
-  logic [3:0][7:0][15:0] row_length;
-  logic [3:0][7:0][7:0]  row_index;
+  logic        store_clk;
+  logic        store_enable;
+  logic [15:0] row_length [4][LANES];
+  logic [7:0]  row_index [4][LANES];
 
   assign store_enable = rst || header_take;
 
@@ -173,23 +173,23 @@ module spmv_decoder #(
   );
 
   always_ff @(posedge store_clk) begin
-    for (int c = 0; c < 3; c++) begin
-      row_length[c] <= row_length[c + 1];
-      row_index[c] <= row_index[c + 1];
-    end
     for (int i = 0; i < LANES; i++) begin
+      for (int c = 0; c < 3; c++) begin
+        row_length[c][i] <= row_length[c + 1][i];
+        row_index[c][i] <= row_index[c + 1][i];
+      end
       row_length[3][i] <= field_low[i];
       row_index[3][i] <= field_high[i][7:0];
     end
   end
 
   // slot decode
-  logic [7:0][15:0] lane_length;
-  logic [7:0]       lane_active;
-  logic [7:0]       lane_last;
-  logic [7:0]       lane_range;
-  logic [7:0][7:0]  pair_same_bank;
-  logic [7:0][7:0]  pair_same_word;
+  logic [15:0] lane_length [LANES];
+  logic [7:0]  lane_active;
+  logic [7:0]  lane_last;
+  logic [7:0]  lane_range;
+  logic [7:0]  pair_same_bank [LANES];
+  logic [7:0]  pair_same_word [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -225,9 +225,9 @@ module spmv_decoder #(
       dec_first <= slot == 16'd0 ? lane_active : 8'd0;
       dec_last <= lane_last;
       dec_chunk <= beat_chunk;
-      dec_same_bank <= pair_same_bank;
-      dec_same_word <= pair_same_word;
       for (int i = 0; i < LANES; i++) begin
+        dec_same_bank[i] <= pair_same_bank[i];
+        dec_same_word[i] <= pair_same_word[i];
         dec_value[i] <= field_low[i];
         dec_bank[i] <= field_high[i][2:0];
         dec_word[i] <= field_high[i][10:3];

@@ -41,8 +41,8 @@ module spmv_gather (
   logic [7:0]       iss_pending;
   logic [7:0][2:0]  iss_bank;
   logic [7:0][7:0]  iss_word;
-  logic [7:0][7:0]  iss_same_bank;
-  logic [7:0][7:0]  iss_other_word;
+  logic [7:0]       iss_same_bank [LANES];
+  logic [7:0]       iss_other_word [LANES];
   logic [7:0][15:0] iss_value;
   logic [1:0]       iss_chunk;
   logic [7:0]       iss_first;
@@ -70,9 +70,11 @@ module spmv_gather (
       iss_value <= dec_value;
       iss_word <= dec_word;
       iss_row <= dec_row;
-      iss_same_bank <= dec_same_bank;
-      iss_other_word <= dec_same_bank & ~dec_same_word;
       iss_bank <= dec_bank;
+      for (int i = 0; i < LANES; i++) begin
+        iss_same_bank[i] <= dec_same_bank[i];
+        iss_other_word[i] <= dec_same_bank[i] & ~dec_same_word[i];
+      end
     end
   end
 
@@ -87,15 +89,15 @@ module spmv_gather (
     for (int j = 0; j < LANES; j++) begin
       lead[j] = iss_pending[j];
       blocked[j] = 1'b0;
-      for (int i = 0; i < j; i++) begin
-        if (iss_pending[i] && iss_same_bank[i][j]) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i < j && iss_pending[i] && iss_same_bank[i][j]) begin
           lead[j] = 1'b0;
         end
       end
     end
     for (int j = 0; j < LANES; j++) begin
-      for (int i = 0; i < j; i++) begin
-        if (lead[i] && iss_other_word[i][j]) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (i < j && lead[i] && iss_other_word[i][j]) begin
           blocked[j] = 1'b1;
         end
       end
@@ -108,7 +110,7 @@ module spmv_gather (
   assign ev_stall = waiting != 8'd0;
 
   // bank requests
-  logic [7:0][7:0]  iss_bank_select;
+  logic [7:0]       iss_bank_select [LANES];
   logic [7:0]       bank_read;
   logic [7:0][7:0]  bank_read_word;
   logic [7:0]       bank_ce;
