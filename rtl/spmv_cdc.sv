@@ -2,11 +2,11 @@
 // synchronizer, and WINDOW_ROWS passes as a bus that the engine samples only while run is 1. Events go
 // the other way in back-to-back four-phase rounds: the pclk side raises req, and the clk side answers
 // by moving its event accumulators into the payload register, zeroing them and raising ack.
-// The payload register loads only in the answering cycle and an answer needs ack low and a req seen
-// low since the clk side's last reset, so the payload is stable for as long as the pclk side can see
-// ack high. Each side holds its half of the handshake idle while it sees the other side's reset, and
-// the pclk side takes the payload only in a cycle with req and the synchronized ack both high, so a
-// round delivers either a whole answer once or nothing.
+// The payload register loads only in the answering cycle, and the clk side answers only with ack low
+// and a req that it has seen low since its last answer or reset, so the payload holds still for as
+// long as the pclk side can see ack high. Each side holds its half of the handshake idle while it sees
+// the other side's reset, and the pclk side takes the payload only in a cycle with req and the
+// synchronized ack both high, so a round delivers either one whole answer, once, or nothing.
 module spmv_cdc (
   input  logic        clk,
   input  logic        rst,
