@@ -71,8 +71,9 @@ module spmv_apb (
   // register clock gate
   logic gclk;
   logic gate_enable;
+  logic ctrl_pending;
 
-  assign gate_enable = prst || prst_delayed || write || round_done || round_started;
+  assign gate_enable = prst || prst_delayed || write || round_done || (round_started && ctrl_pending);
 
   spmv_clock_gate u_clock_gate (
     .clk(pclk),
@@ -132,7 +133,6 @@ module spmv_apb (
 
   // busy: active level of the last round, or a CTRL write that no later round has answered yet
   logic active;
-  logic ctrl_pending;
   logic round_after_write;
   logic busy;
 
