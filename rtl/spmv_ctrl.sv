@@ -46,7 +46,7 @@ module spmv_ctrl (
   logic          window_buffer;
   logic [8:0]    window_rows_held;
   logic          matrix_ended;
-  buffer_state_t buffer_state [2];
+  buffer_state_t [1:0] buffer_state;
   logic [8:0]    buffer_rows [2];
   logic          drain_next;
 
