@@ -9,11 +9,11 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/mealhada_spmv.sdc"]
+sdc = ["flow/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/mealhada_spmv.sdc"]
+sdc = ["flow/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -24,3 +24,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after placement; the RTL ties scan_out low and reads no scan_in"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives both resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each asynchronous reset enters its own domain only through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reg_run"]
+reason = "RUN enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req"]
+reason = "event-round request into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack"]
+reason = "event-round acknowledge into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn", "rst_n"]
+reason = "each side's view of the other domain's reset, so that it holds its half of the handshake idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_window_rows"]
+reason = "WINDOW_ROWS is stable whenever RUN is 1, and spmv_ctrl samples it only at a window start with the synchronized RUN high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.payload_*"]
+reason = "the payload loads only when the clk side answers and holds while ack is high; pclk takes it when the acknowledge synchronizer shows ack"
