@@ -96,8 +96,10 @@ module spmv_ctrl (
           end
         end
         PHASE_MATRIX: begin
-          if (matrix_end) begin
-            phase <= window_start ? PHASE_LOAD : PHASE_IDLE;
+          if (window_start) begin
+            phase <= PHASE_LOAD;
+          end else if (matrix_end) begin
+            phase <= PHASE_IDLE;
           end
         end
       endcase
