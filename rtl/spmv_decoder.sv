@@ -58,8 +58,9 @@ module spmv_decoder #(
   logic [15:0] slot_plus_one;
   logic        past_end;
   logic        any_length;
-  logic [15:0] group_length;
   logic        final_slot_beat;
+  logic [2:0]  chunk_continues;
+  logic        beat_continues;
   logic        dec_advance;
   logic        header_take;
   logic        slot_take;
@@ -70,7 +71,7 @@ module spmv_decoder #(
   assign header_take = in_pop && header_phase;
   assign slot_take = in_pop && !header_phase && !past_end;
   assign slot_plus_one = slot + 16'd1;
-  assign final_slot_beat = beat_chunk == 2'd3 && slot_plus_one == group_length;
+  assign final_slot_beat = beat_chunk == 2'd3 && chunk_continues == 3'd0 && !beat_continues;
 
   always_ff @(posedge clk) begin
     if (rst || matrix_start) begin
@@ -117,42 +118,13 @@ module spmv_decoder #(
     end
   end
 
-  // Longest row of the group, over two cycles to keep the max tree shallow. It is complete two cycles
-  // after the fourth header beat, before the first slot beat of chunk 3 can be decoded.
-  logic [15:0] lower_max;
-  logic [15:0] upper_max;
-  logic [15:0] pair_max [4];
-  logic        length_stage_valid;
-  logic        length_stage_first;
-  logic [15:0] beat_max;
-  logic [15:0] length_base;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pair_max[p] = field_low[2 * p] > field_low[2 * p + 1] ? field_low[2 * p] : field_low[2 * p + 1];
-    end
-  end
-
+  // The group's last slot beat is the one of chunk 3 after which no row of any chunk goes on. Rows
+  // that go on are flagged per chunk as the beats of each slot pass.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      length_stage_valid <= 1'b0;
-    end else begin
-      length_stage_valid <= header_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    length_stage_first <= beat_chunk == 2'd0;
-    lower_max <= pair_max[0] > pair_max[1] ? pair_max[0] : pair_max[1];
-    upper_max <= pair_max[2] > pair_max[3] ? pair_max[2] : pair_max[3];
-  end
-
-  assign beat_max = lower_max > upper_max ? lower_max : upper_max;
-  assign length_base = length_stage_first ? 16'd0 : group_length;
-
-  always_ff @(posedge clk) begin
-    if (length_stage_valid) begin
-      group_length <= beat_max > length_base ? beat_max : length_base;
+    for (int c = 0; c < 3; c++) begin
+      if (slot_take && beat_chunk == 2'(c)) begin
+        chunk_continues[c] <= beat_continues;
+      end
     end
   end
 
@@ -198,6 +170,7 @@ module spmv_decoder #(
       lane_last[i] = slot_plus_one == lane_length[i];
       lane_range[i] = field_high[i][15:11] != 5'd0;
     end
+    beat_continues = (lane_active & ~lane_last) != 8'd0;
   end
 
   always_comb begin
