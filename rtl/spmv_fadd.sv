@@ -21,8 +21,8 @@ module spmv_fadd (
   logic        b_inf;
   logic        a_nan;
   logic        b_nan;
-  logic [30:0] a_magnitude;
-  logic [30:0] b_magnitude;
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
 
   assign a_exponent = a[30:23];
   assign b_exponent = b[30:23];
@@ -32,28 +32,43 @@ module spmv_fadd (
   assign b_inf = b_exponent == 8'hFF && b[22:0] == 23'd0;
   assign a_nan = a_exponent == 8'hFF && a[22:0] != 23'd0;
   assign b_nan = b_exponent == 8'hFF && b[22:0] != 23'd0;
-  assign a_magnitude = {a_exponent, a_zero ? 23'd0 : a[22:0]};
-  assign b_magnitude = {b_exponent, b_zero ? 23'd0 : b[22:0]};
+  assign a_significand = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
+
+  // ADD1: trailing zeros, 24 for a zero significand
+  logic [4:0] a_trailing;
+  logic [4:0] b_trailing;
+
+  always_comb begin
+    a_trailing = 5'd24;
+    b_trailing = 5'd24;
+    for (int i = 23; i >= 0; i--) begin
+      if (a_significand[i]) begin
+        a_trailing = 5'(i);
+      end
+      if (b_significand[i]) begin
+        b_trailing = 5'(i);
+      end
+    end
+  end
 
   // ADD1: order by magnitude
-  logic        swap;
-  logic [30:0] big_magnitude;
-  logic [30:0] small_magnitude;
-  logic [7:0]  a_minus_b;
-  logic [7:0]  b_minus_a;
-  logic [7:0]  exponent_difference;
-  logic [4:0]  shift;
+  // A subnormal compares above a zero here, which is harmless because both significands are zero.
+  logic       swap;
+  logic [7:0] a_minus_b;
+  logic [7:0] b_minus_a;
+  logic [4:0] a_shift;
+  logic [4:0] b_shift;
 
-  assign swap = b_magnitude > a_magnitude;
-  assign big_magnitude = swap ? b_magnitude : a_magnitude;
-  assign small_magnitude = swap ? a_magnitude : b_magnitude;
+  assign swap = b[30:0] > a[30:0];
   assign a_minus_b = a_exponent - b_exponent;
   assign b_minus_a = b_exponent - a_exponent;
-  assign exponent_difference = swap ? b_minus_a : a_minus_b;
-  assign shift = exponent_difference > 8'd27 ? 5'd27 : exponent_difference[4:0];
+  assign a_shift = a_minus_b > 8'd27 ? 5'd27 : a_minus_b[4:0];
+  assign b_shift = b_minus_a > 8'd27 ? 5'd27 : b_minus_a[4:0];
 
   logic [23:0] add1_big_significand;
   logic [23:0] add1_small_significand;
+  logic [4:0]  add1_small_trailing;
   logic [4:0]  add1_shift;
   logic [7:0]  add1_exponent;
   logic        add1_sign;
@@ -64,10 +79,11 @@ module spmv_fadd (
 
   // The infinite operand, when there is one, is the larger magnitude, so its sign is add1_sign.
   always_ff @(posedge clk) begin
-    add1_big_significand <= {big_magnitude[30:23] != 8'h00, big_magnitude[22:0]};
-    add1_small_significand <= {small_magnitude[30:23] != 8'h00, small_magnitude[22:0]};
-    add1_shift <= shift;
-    add1_exponent <= big_magnitude[30:23];
+    add1_big_significand <= swap ? b_significand : a_significand;
+    add1_small_significand <= swap ? a_significand : b_significand;
+    add1_small_trailing <= swap ? a_trailing : b_trailing;
+    add1_shift <= swap ? b_shift : a_shift;
+    add1_exponent <= swap ? b_exponent : a_exponent;
     add1_sign <= swap ? b[31] : a[31];
     add1_subtract <= a[31] ^ b[31];
     add1_nan <= a_nan || b_nan || (a_inf && b_inf && a[31] != b[31]);
@@ -75,14 +91,18 @@ module spmv_fadd (
     add1_zero_sign <= a[31] && b[31];
   end
 
-  // ADD2: align with sticky
-  logic [53:0] shifted;
+  // ADD2: align
+  // Bits of {small, 3'b000} below the shift amount leave the field. The sticky bit comes from the
+  // trailing zero count, beside the shifter, to keep the OR of the lost bits off the adder's input.
+  logic [26:0] shifted;
+  logic        sticky;
   logic [26:0] aligned;
   logic [27:0] big_extended;
   logic [27:0] raw_sum;
 
-  assign shifted = {add1_small_significand, 30'd0} >> add1_shift;
-  assign aligned = {shifted[53:28], shifted[27] || shifted[26:0] != 27'd0};
+  assign shifted = {add1_small_significand, 3'b000} >> add1_shift;
+  assign sticky = {1'b0, add1_shift} > {1'b0, add1_small_trailing} + 6'd3;
+  assign aligned = {shifted[26:1], shifted[0] || sticky};
   assign big_extended = {1'b0, add1_big_significand, 3'b000};
 
   // ADD2: add or subtract
@@ -130,7 +150,12 @@ module spmv_fadd (
   logic [23:0] add3_mantissa;
   logic        add3_round_bit;
   logic        add3_sticky;
-  logic [9:0]  add3_exponent;
+  logic [7:0]  add3_exponent;
+  logic [7:0]  add3_exponent_next;
+  logic        add3_underflow;
+  logic        add3_underflow_next;
+  logic        add3_overflow;
+  logic        add3_overflow_next;
   logic        add3_sign;
   logic        add3_nan;
   logic        add3_inf;
@@ -138,12 +163,18 @@ module spmv_fadd (
   logic        add3_zero_sign;
 
   // The binary point of add2_sum sits below bit 26, so a sum with its leading one at bit 27 gets
-  // one more than the larger exponent.
+  // one more than the larger exponent. The flags of the exponent and of the exponent plus one are
+  // both kept, for a rounding that carries out of the mantissa.
   always_ff @(posedge clk) begin
     add3_mantissa <= normalized[27:4];
     add3_round_bit <= normalized[3];
     add3_sticky <= normalized[2:0] != 3'd0;
-    add3_exponent <= normal_exponent;
+    add3_exponent <= normal_exponent[7:0];
+    add3_exponent_next <= normal_exponent[7:0] + 8'd1;
+    add3_underflow <= normal_exponent[9] || normal_exponent == 10'd0;
+    add3_underflow_next <= normal_exponent[9];
+    add3_overflow <= !normal_exponent[9] && normal_exponent >= 10'd255;
+    add3_overflow_next <= !normal_exponent[9] && normal_exponent >= 10'd254;
     add3_sign <= add2_sign;
     add3_nan <= add2_nan;
     add3_inf <= add2_inf;
@@ -153,16 +184,18 @@ module spmv_fadd (
 
   // ADD4: round to nearest even
   logic        round_up;
-  logic [24:0] rounded;
-  logic [9:0]  exponent;
+  logic [22:0] fraction;
+  logic        carry;
+  logic [7:0]  exponent;
   logic        underflow;
   logic        overflow;
 
   assign round_up = add3_round_bit && (add3_sticky || add3_mantissa[0]);
-  assign rounded = {1'b0, add3_mantissa} + {24'd0, round_up};
-  assign exponent = add3_exponent + {9'd0, rounded[24]};
-  assign underflow = exponent[9] || exponent == 10'd0;
-  assign overflow = !exponent[9] && exponent >= 10'd255;
+  assign fraction = add3_mantissa[22:0] + {22'd0, round_up};
+  assign carry = round_up && add3_mantissa == 24'hFF_FFFF;
+  assign exponent = carry ? add3_exponent_next : add3_exponent;
+  assign underflow = carry ? add3_underflow_next : add3_underflow;
+  assign overflow = carry ? add3_overflow_next : add3_overflow;
 
   // ADD4: pack
   always_comb begin
@@ -177,7 +210,7 @@ module spmv_fadd (
     end else if (overflow) begin
       sum = {add3_sign, 8'hFF, 23'd0};
     end else begin
-      sum = {add3_sign, exponent[7:0], rounded[22:0]};
+      sum = {add3_sign, exponent, fraction};
     end
   end
 

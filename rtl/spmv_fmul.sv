@@ -1,7 +1,7 @@
 // BF16 by FP32 multiplier with a two-stage pipeline.
-// The first stage forms the 8 by 24 bit significand product, the biased exponent sum and the special
-// cases. The second stage normalizes, rounds to nearest even and packs the FP32 product, which is
-// registered at its end. Subnormal inputs are read as zero, a rounded exponent below -126 flushes to a
+// The first stage forms the 8 by 24 bit significand product in a carry-save tree, the biased exponent
+// sum and the special cases. The second stage rounds to nearest even and packs the FP32 product, which
+// is registered at its end. Subnormal inputs are read as zero, a rounded exponent below -126 flushes to a
 // signed zero, and every NaN result is 0x7FC00000.
 module spmv_fmul (
   input  logic        clk,
@@ -31,14 +31,49 @@ module spmv_fmul (
   assign x_inf = x_exponent == 8'hFF && x[22:0] == 23'd0;
   assign x_nan = x_exponent == 8'hFF && x[22:0] != 23'd0;
 
-  // MUL1: significand product and exponent sum
-  logic [31:0] significand_product;
-  logic [9:0]  exponent_sum;
-  logic        result_nan;
-  logic        result_inf;
-  logic        result_zero;
+  // MUL1: partial products
+  logic [7:0]  value_significand;
+  logic [23:0] x_significand;
+  logic [31:0] partial [8];
 
-  assign significand_product = {1'b1, value[6:0]} * {1'b1, x[22:0]};
+  assign value_significand = {1'b1, value[6:0]};
+  assign x_significand = {1'b1, x[22:0]};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      partial[i] = value_significand[i] ? {8'd0, x_significand} << i : 32'd0;
+    end
+  end
+
+  // MUL1: carry-save tree
+  // The product is written as full adder rows rather than with the product operator, because the
+  // Booth mapping that synthesis gives an 8 by 24 product is both slower and larger.
+  function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
+
+  logic [63:0] level1_low;
+  logic [63:0] level1_high;
+  logic [63:0] level2_low;
+  logic [63:0] level2_high;
+  logic [63:0] level3;
+  logic [63:0] level4;
+  logic [31:0] significand_product;
+
+  assign level1_low = compress(partial[0], partial[1], partial[2]);
+  assign level1_high = compress(partial[3], partial[4], partial[5]);
+  assign level2_low = compress(level1_low[31:0], level1_low[63:32], level1_high[31:0]);
+  assign level2_high = compress(level1_high[63:32], partial[6], partial[7]);
+  assign level3 = compress(level2_low[31:0], level2_low[63:32], level2_high[31:0]);
+  assign level4 = compress(level3[31:0], level3[63:32], level2_high[63:32]);
+  assign significand_product = level4[31:0] + level4[63:32];
+
+  // MUL1: exponent and special cases
+  logic [9:0] exponent_sum;
+  logic       result_nan;
+  logic       result_inf;
+  logic       result_zero;
+
   assign exponent_sum = {2'b00, value_exponent} + {2'b00, x_exponent} - 10'd127;
   assign result_nan = value_nan || x_nan || (value_inf && x_zero) || (x_inf && value_zero);
   assign result_inf = value_inf || x_inf;
@@ -60,29 +95,54 @@ module spmv_fmul (
     mul1_zero <= result_zero;
   end
 
-  // MUL2: normalize by at most one place
+  // MUL2: round both alignments to nearest even
+  // The product lies in [1, 4), so its leading one is bit 31 or bit 30. Both cases are rounded at
+  // once and bit 31 picks one at the end.
+  logic [23:0] high_mantissa;
+  logic [23:0] low_mantissa;
+  logic        high_round_up;
+  logic        low_round_up;
+  logic [22:0] high_fraction;
+  logic [22:0] low_fraction;
+  logic        high_carry;
+  logic        low_carry;
+
+  assign high_mantissa = mul1_product[31:8];
+  assign low_mantissa = mul1_product[30:7];
+  assign high_round_up = mul1_product[7] && (mul1_product[6:0] != 7'd0 || high_mantissa[0]);
+  assign low_round_up = mul1_product[6] && (mul1_product[5:0] != 6'd0 || low_mantissa[0]);
+  assign high_fraction = high_mantissa[22:0] + {22'd0, high_round_up};
+  assign low_fraction = low_mantissa[22:0] + {22'd0, low_round_up};
+  assign high_carry = high_round_up && high_mantissa == 24'hFF_FFFF;
+  assign low_carry = low_round_up && low_mantissa == 24'hFF_FFFF;
+
+  // MUL2: exponent candidates
+  logic [9:0] exponent_candidate [3];
+  logic [2:0] candidate_underflow;
+  logic [2:0] candidate_overflow;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      exponent_candidate[k] = mul1_exponent + 10'(k);
+      candidate_underflow[k] = exponent_candidate[k][9] || exponent_candidate[k] == 10'd0;
+      candidate_overflow[k] = !exponent_candidate[k][9] && exponent_candidate[k] >= 10'd255;
+    end
+  end
+
+  // MUL2: select
   logic        carry_position;
-  logic [23:0] mantissa;
-  logic        round_bit;
-  logic        sticky;
-
-  assign carry_position = mul1_product[31];
-  assign mantissa = carry_position ? mul1_product[31:8] : mul1_product[30:7];
-  assign round_bit = carry_position ? mul1_product[7] : mul1_product[6];
-  assign sticky = carry_position ? |mul1_product[6:0] : |mul1_product[5:0];
-
-  // MUL2: round to nearest even
-  logic        round_up;
-  logic [24:0] rounded;
-  logic [9:0]  exponent;
+  logic [1:0]  exponent_step;
+  logic [22:0] fraction;
+  logic [7:0]  exponent;
   logic        underflow;
   logic        overflow;
 
-  assign round_up = round_bit && (sticky || mantissa[0]);
-  assign rounded = {1'b0, mantissa} + {24'd0, round_up};
-  assign exponent = mul1_exponent + {9'd0, carry_position} + {9'd0, rounded[24]};
-  assign underflow = exponent[9] || exponent == 10'd0;
-  assign overflow = !exponent[9] && exponent >= 10'd255;
+  assign carry_position = mul1_product[31];
+  assign exponent_step = carry_position ? 2'd1 + {1'b0, high_carry} : {1'b0, low_carry};
+  assign fraction = carry_position ? high_fraction : low_fraction;
+  assign exponent = exponent_candidate[exponent_step][7:0];
+  assign underflow = candidate_underflow[exponent_step];
+  assign overflow = candidate_overflow[exponent_step];
 
   // MUL2: pack
   logic [31:0] packed_product;
@@ -97,7 +157,7 @@ module spmv_fmul (
     end else if (overflow) begin
       packed_product = {mul1_sign, 8'hFF, 23'd0};
     end else begin
-      packed_product = {mul1_sign, exponent[7:0], rounded[22:0]};
+      packed_product = {mul1_sign, exponent, fraction};
     end
   end
 

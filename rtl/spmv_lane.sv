@@ -46,7 +46,7 @@ module spmv_lane #(
   logic       mul1_last;
   logic [7:0] mul1_row;
   logic [1:0] mul2_chunk;
-  logic       mul2_first;
+  logic [3:0] mul2_read;
   logic       mul2_last;
   logic [7:0] mul2_row;
 
@@ -66,7 +66,7 @@ module spmv_lane #(
     mul1_last <= op_last;
     mul1_row <= op_row;
     mul2_chunk <= mul1_chunk;
-    mul2_first <= mul1_first;
+    mul2_read <= mul1_first ? 4'd0 : 4'd1 << mul1_chunk;
     mul2_last <= mul1_last;
     mul2_row <= mul1_row;
   end
@@ -82,10 +82,16 @@ module spmv_lane #(
   );
 
   // accumulator read in ADD1
+  // The one-hot select is all zero for the first slot of a row, whose sum starts from +0.0.
   logic [31:0] accumulator [4];
   logic [31:0] addend;
 
-  assign addend = mul2_first ? 32'd0 : accumulator[mul2_chunk];
+  always_comb begin
+    addend = '0;
+    for (int c = 0; c < 4; c++) begin
+      addend = addend | ({32{mul2_read[c]}} & accumulator[c]);
+    end
+  end
 
   // adder
   logic [31:0] sum;
