@@ -121,12 +121,10 @@ module spmv_fmul (
   logic [2:0] candidate_underflow;
   logic [2:0] candidate_overflow;
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      exponent_candidate[k] = mul1_exponent + 10'(k);
-      candidate_underflow[k] = exponent_candidate[k][9] || exponent_candidate[k] == 10'd0;
-      candidate_overflow[k] = !exponent_candidate[k][9] && exponent_candidate[k] >= 10'd255;
-    end
+  for (genvar k = 0; k < 3; k++) begin : g_candidate
+    assign exponent_candidate[k] = mul1_exponent + 10'(k);
+    assign candidate_underflow[k] = exponent_candidate[k][9] || exponent_candidate[k] == 10'd0;
+    assign candidate_overflow[k] = !exponent_candidate[k][9] && exponent_candidate[k] >= 10'd255;
   end
 
   // MUL2: select
