@@ -1,0 +1,5 @@
+# Mealhada-SPMV
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk

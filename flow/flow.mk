@@ -1,0 +1,75 @@
+# Physical flow: make synth, floorplan, pdn, place, cts, route, final
+
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CLOCK_PERIOD_PS ?= 1111
+RTL_FILES ?= $(shell python3 flow/rtl_files.py files)
+RTL_INCLUDES ?= $(shell python3 flow/rtl_files.py inc)
+RTL_DEFINES ?= $(shell python3 flow/rtl_files.py defines)
+export FLOW_DIR THREADS PLATFORM_DIR CLOCK_PERIOD_PS RTL_FILES RTL_INCLUDES RTL_DEFINES
+
+FLOW_HASH = $(FLOW_DIR)/hash
+FLOW_LOG = $(FLOW_DIR)/logs
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+RUN_TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/$(notdir $@).time
+
+# A stage reruns only when the content of an input changes: each input has a
+# hash file that is rewritten only when its checksum differs.
+flow_hash = $(patsubst %,$(FLOW_HASH)/%.sha,$(1))
+$(FLOW_HASH)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings that select the RTL are hashed too
+$(FLOW_HASH)/synth.vars: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(RTL_FILES) | $(RTL_INCLUDES) | $(RTL_DEFINES) | $(CLOCK_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE flow_libs synth floorplan pdn place cts route final flow_check clean_flow
+
+# Liberty copies, unzipped for ABC
+FLOW_LIB_STAMP = $(FLOW_DIR)/lib/.copied
+$(FLOW_LIB_STAMP):
+	@mkdir -p $(FLOW_DIR)/lib $(FLOW_LOG)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gzip -dc $$lib > $(FLOW_DIR)/lib/$$name ;; *) cp $$lib $(FLOW_DIR)/lib/$$name ;; esac; \
+	done
+	touch $@
+flow_libs: $(FLOW_LIB_STAMP)
+
+FLOW_COMMON = flow/platform.tcl flow/flow_common.tcl
+FLOW_SDC = flow/func.sdc flow/shift.sdc
+
+$(FLOW_DIR)/synth.v: $(call flow_hash,flow/synth.tcl flow/platform.tcl $(RTL_FILES)) $(FLOW_HASH)/synth.vars $(FLOW_LIB_STAMP)
+	@mkdir -p $(FLOW_LOG)
+	$(RUN_TIMED) yosys -q -l $(FLOW_LOG)/synth.log -c flow/synth.tcl
+	@cat $(FLOW_LOG)/$(notdir $@).time
+synth: $(FLOW_DIR)/synth.v
+
+# OpenROAD stages: each reads the checkpoint before it and writes its own
+define openroad_stage
+$(FLOW_DIR)/$(1).odb: $(call flow_hash,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(3) $(2))
+	@mkdir -p $(FLOW_LOG)
+	$$(RUN_TIMED) $$(OPENROAD) -log $(FLOW_LOG)/$(1).log flow/$(1).tcl
+	@cat $$(FLOW_LOG)/$$(notdir $$@).time
+$(1): $(FLOW_DIR)/$(1).odb
+endef
+
+$(eval $(call openroad_stage,floorplan,$(FLOW_DIR)/synth.v,flow/scan.tcl))
+$(eval $(call openroad_stage,pdn,$(FLOW_DIR)/floorplan.odb,))
+$(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl))
+$(eval $(call openroad_stage,cts,$(FLOW_DIR)/place.odb,))
+$(eval $(call openroad_stage,route,$(FLOW_DIR)/cts.odb,))
+$(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,))
+
+# Floorplan and scan targets on the placed design
+flow_check: $(FLOW_DIR)/place.odb
+	$(OPENROAD) tests/flow/check_floorplan.tcl
+
+clean_flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,57 @@
+# mealhada_spmv, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Every scan flop takes SI in shift mode.
+set_case_analysis 1 [get_ports scan_en]
+# The tester drives the resets directly, past the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# clk ports, 40% of the shift period
+set clk_inputs [get_ports {rst_n s_mat_tdata[*] s_mat_tvalid s_mat_tlast s_x_tdata[*] s_x_tvalid s_x_tlast m_res_tready
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_outputs [get_ports {s_mat_tready s_x_tready m_res_tdata[*] m_res_tvalid m_res_tlast
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_outside -max 4000 $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max 4000 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# pclk ports, 40% of the shift period
+set pclk_inputs [get_ports {presetn s_apb_paddr[*] s_apb_psel s_apb_penable s_apb_pwrite s_apb_pwdata[*] scan_in[7]}]
+set pclk_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr scan_out[7]}]
+set_input_delay {*}$pclk_outside -max 4000 $pclk_inputs
+set_input_delay {*}$pclk_outside -min 0 $pclk_inputs
+set_output_delay {*}$pclk_outside -max 4000 $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0 $pclk_outputs
+
+# Crossings between clk and pclk
+# The clocks are asynchronous, and each functional crossing goes through a
+# synchronizer or a handshake, so its delay is bounded as in functional mode.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The receiving flop may sample either edge of a crossing, so hold has no meaning there.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,67 @@
+# Synthesis of mealhada_spmv to ASAP7 gates (yosys -c)
+
+set flow_dir $::env(FLOW_DIR)
+source [file join [file dirname [info script]] platform.tcl]
+set top mealhada_spmv
+
+# Kit cells and the SRAM as black boxes
+set slow_libs [cell_libs SS]
+foreach lib $slow_libs {
+  yosys read_liberty -lib -ignore_miss_func $lib
+}
+yosys read_liberty -lib $ram_lib
+
+set slang_args [list --top $top]
+foreach dir $::env(RTL_INCLUDES) {
+  lappend slang_args -I $dir
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
+yosys read_slang {*}$slang_args {*}$::env(RTL_FILES)
+yosys hierarchy -check -top $top
+
+# Assertions are for simulation only
+yosys chformal -remove
+
+# Generic synthesis
+# The kit's adder map is left out: the generic carry-lookahead and ABC's own
+# mapping gave faster multipliers and adders than FAx1/HAxp5 chains.
+yosys synth -top $top -flatten -booth -noabc
+yosys opt_clean -purge
+
+# Flops are named after their output wires, so that equivalence matches them by name
+yosys splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Flops go to DFFHQNx1, which has a scan twin (SDFHx1); DFFHQx4 has none
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+yosys dfflegalize -cell {$_DFF_P_} 01
+yosys dfflibmap -liberty $seq_lib {*}$dont_use_args
+yosys opt -purge
+
+# Logic in LVT and RVT; SLVT is left to timing repair, which keeps it under the cap
+set abc_args [list -D $::env(CLOCK_PERIOD_PS)]
+foreach lib [cell_libs SS {LVT RVT}] {
+  lappend abc_args -liberty $lib
+}
+yosys abc {*}$abc_args {*}$dont_use_args -dont_use *SDF* -dont_use TIE*
+yosys opt_clean -purge
+
+# Constants and feed-throughs
+yosys hilomap -hicell TIEHIx1_ASAP7_75t_$primary_tag H -locell TIELOx1_ASAP7_75t_$primary_tag L
+yosys setundef -zero
+yosys insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
+yosys opt_clean -purge
+yosys check -assert -noinit
+
+set stat_args {}
+foreach lib [concat $slow_libs [list $ram_lib]] {
+  lappend stat_args -liberty $lib
+}
+yosys tee -q -o $flow_dir/synth_stat.txt stat {*}$stat_args
+yosys write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v
