@@ -96,51 +96,46 @@ module spmv_fmul (
   end
 
   // MUL2: round both alignments to nearest even
-  // The product lies in [1, 4), so its leading one is bit 31 or bit 30. Both cases are rounded at
-  // once and bit 31 picks one at the end.
-  logic [23:0] high_mantissa;
-  logic [23:0] low_mantissa;
-  logic        high_round_up;
-  logic        low_round_up;
+  // The product lies in [1, 4), so its leading one is bit 31 or bit 30, and both cases are rounded at
+  // once. Only the lower alignment can carry out of its mantissa: the product is at most
+  // 255 * (2^24 - 1), below 2^32 - 2^24, so bits 31 to 8 are never all ones.
   logic [22:0] high_fraction;
   logic [22:0] low_fraction;
-  logic        high_carry;
+  logic        high_round_up;
+  logic        low_round_up;
   logic        low_carry;
 
-  assign high_mantissa = mul1_product[31:8];
-  assign low_mantissa = mul1_product[30:7];
-  assign high_round_up = mul1_product[7] && (mul1_product[6:0] != 7'd0 || high_mantissa[0]);
-  assign low_round_up = mul1_product[6] && (mul1_product[5:0] != 6'd0 || low_mantissa[0]);
-  assign high_fraction = high_mantissa[22:0] + {22'd0, high_round_up};
-  assign low_fraction = low_mantissa[22:0] + {22'd0, low_round_up};
-  assign high_carry = high_round_up && high_mantissa == 24'hFF_FFFF;
-  assign low_carry = low_round_up && low_mantissa == 24'hFF_FFFF;
+  assign high_round_up = mul1_product[7] && (mul1_product[6:0] != 7'd0 || mul1_product[8]);
+  assign low_round_up = mul1_product[6] && (mul1_product[5:0] != 6'd0 || mul1_product[7]);
+  assign high_fraction = mul1_product[30:8] + {22'd0, high_round_up};
+  assign low_fraction = mul1_product[29:7] + {22'd0, low_round_up};
+  assign low_carry = low_round_up && mul1_product[30:7] == 24'hFF_FFFF;
 
-  // MUL2: exponent candidates
-  logic [9:0] exponent_candidate [3];
-  logic [2:0] candidate_underflow;
-  logic [2:0] candidate_overflow;
+  // MUL2: exponent and its flags, with and without one more
+  logic [9:0] exponent_next;
+  logic       exponent_underflow;
+  logic       exponent_overflow;
+  logic       next_underflow;
+  logic       next_overflow;
 
-  for (genvar k = 0; k < 3; k++) begin : g_candidate
-    assign exponent_candidate[k] = mul1_exponent + 10'(k);
-    assign candidate_underflow[k] = exponent_candidate[k][9] || exponent_candidate[k] == 10'd0;
-    assign candidate_overflow[k] = !exponent_candidate[k][9] && exponent_candidate[k] >= 10'd255;
-  end
+  assign exponent_next = mul1_exponent + 10'd1;
+  assign exponent_underflow = mul1_exponent[9] || mul1_exponent == 10'd0;
+  assign exponent_overflow = !mul1_exponent[9] && mul1_exponent >= 10'd255;
+  assign next_underflow = exponent_next[9] || exponent_next == 10'd0;
+  assign next_overflow = !exponent_next[9] && exponent_next >= 10'd255;
 
   // MUL2: select
-  logic        carry_position;
-  logic [1:0]  exponent_step;
+  logic        step;
   logic [22:0] fraction;
   logic [7:0]  exponent;
   logic        underflow;
   logic        overflow;
 
-  assign carry_position = mul1_product[31];
-  assign exponent_step = carry_position ? 2'd1 + {1'b0, high_carry} : {1'b0, low_carry};
-  assign fraction = carry_position ? high_fraction : low_fraction;
-  assign exponent = exponent_candidate[exponent_step][7:0];
-  assign underflow = candidate_underflow[exponent_step];
-  assign overflow = candidate_overflow[exponent_step];
+  assign step = mul1_product[31] || low_carry;
+  assign fraction = mul1_product[31] ? high_fraction : low_fraction;
+  assign exponent = step ? exponent_next[7:0] : mul1_exponent[7:0];
+  assign underflow = step ? next_underflow : exponent_underflow;
+  assign overflow = step ? next_overflow : exponent_overflow;
 
   // MUL2: pack
   logic [31:0] packed_product;

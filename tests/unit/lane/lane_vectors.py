@@ -69,6 +69,19 @@ def multiplier_operands(rng, count):
         if 1 <= x_exponent <= 254:
             pairs.append((value, fp32(rng.getrandbits(1), x_exponent, fraction_pattern(rng, 23))))
 
+    # products just below 2.0 that round up to it, at the flush and overflow boundaries
+    for fraction in range(128):
+        significand = 128 + fraction
+        nearest = ((1 << 31) - 1) // significand
+        for x_significand in (nearest - 1, nearest, nearest + 1):
+            if not (1 << 23) <= x_significand < (1 << 24):
+                continue
+            for exponent_sum in (0, 1, 2, 253, 254, 255, rng.randint(3, 252)):
+                value_exponent = rng.randint(max(1, exponent_sum - 127), min(254, exponent_sum + 126))
+                x_exponent = exponent_sum + 127 - value_exponent
+                value = bf16(rng.getrandbits(1), value_exponent, fraction)
+                pairs.append((value, fp32(rng.getrandbits(1), x_exponent, x_significand - (1 << 23))))
+
     # fractions that end in ties and carries
     for _ in range(count // 4):
         value = bf16(rng.getrandbits(1), rng.randint(100, 154), fraction_pattern(rng, 7))
