@@ -120,10 +120,13 @@ module spmv_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       next_buffer <= 1'b0;
-      window_buffer <= 1'b0;
-      window_rows_held <= 9'd256;
     end else if (window_start) begin
       next_buffer <= !next_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_start) begin
       window_buffer <= next_buffer;
       window_rows_held <= window_rows;
     end
@@ -131,9 +134,7 @@ module spmv_ctrl (
 
   // end of the filling buffer's MATRIX
   always_ff @(posedge clk) begin
-    if (rst) begin
-      matrix_ended <= 1'b0;
-    end else if (fill_start) begin
+    if (fill_start) begin
       matrix_ended <= 1'b0;
     end else if (matrix_end) begin
       matrix_ended <= 1'b1;

@@ -79,9 +79,7 @@ module spmv_permute #(
   logic fill_target;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_target <= 1'b0;
-    end else if (fill_start) begin
+    if (fill_start) begin
       fill_target <= fill_buffer;
     end
   end
