@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Four-state Icarus simulation of mealhada_spmv from an all-X start: no control output unknown after reset
+# Usage: tests/own/four_state.sh [NETLIST | rtl]   (default build/flow/synth.v)
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+fail() {
+    echo "FOUR_STATE FAIL: $*"
+    exit 1
+}
+
+target=${1:-build/flow/synth.v}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+build=build/own/four_state
+mkdir -p "$build"
+
+for tool in iverilog vvp python3; do
+    command -v "$tool" >/dev/null 2>&1 || fail "$tool is not installed"
+done
+
+# Cell models for every threshold flavour
+# The kit ships RVT models only. The LVT and SLVT cells have the same function, so run-time copies
+# are made with the cell suffix renamed.
+library=()
+for flavour in R L SL; do
+    copy=$build/cells_$flavour.v
+    if [ ! -s "$copy" ]; then
+        sources=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$cells/empty.v")
+        for source in "${sources[@]}"; do
+            [ -f "$source" ] || fail "cell model $source is missing"
+        done
+        sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "${sources[@]}" > "$copy.new" && mv "$copy.new" "$copy" \
+            || fail "could not write $copy"
+    fi
+    library+=(-l "$copy")
+done
+
+# Design sources
+if [ "$target" = rtl ]; then
+    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    [ ${#design[@]} -gt 0 ] || fail "design.json lists no RTL files"
+    name=rtl
+    # Icarus cannot evaluate the RTL's concurrent assertions, so they are left out of this run.
+    options=(-gsupported-assertions)
+else
+    [ -s "$target" ] || fail "netlist $target is missing"
+    design=("$target")
+    options=()
+    name=$(basename "$target" .v)
+fi
+
+# Build
+log=$build/$name.log
+iverilog -g2012 "${options[@]}" -o "$build/$name.vvp" -s four_state_tb \
+    tests/own/four_state_tb.v "${design[@]}" sim/fakeram7_256x32.sv "${library[@]}" > "$build/$name.build.log" 2>&1 \
+    || { grep -v 'sorry: ifnone' "$build/$name.build.log" | tail -20; fail "iverilog could not build the bench on $target"; }
+
+# Run
+start=$(date +%s)
+timeout 900 vvp -n "$build/$name.vvp" > "$log" 2>&1
+status=$?
+elapsed=$(( $(date +%s) - start ))
+[ $status -eq 124 ] && fail "vvp timed out after 900 s on $target"
+grep -E '^(ERROR|[0-9]+ APB)' "$log" | head -25
+last=$(grep -E '^FOUR_STATE (PASS|FAIL)' "$log" | tail -n 1)
+[ $status -eq 0 ] || fail "vvp exited with $status on $target (see $log)"
+[ "$last" = "FOUR_STATE PASS" ] || fail "${last#FOUR_STATE FAIL: }${last:+ }on $target, ${elapsed} s (see $log)"
+echo "FOUR_STATE PASS: $target, ${elapsed} s"
