@@ -20,26 +20,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_mealhada_spmv",
-    "files": ["tb/tb_mealhada_spmv.sv"],
+    "files": [
+      "tb/tb_mealhada_spmv.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=exact",
+      "+test=duplicates",
+      "+test=special",
+      "+test=framing",
+      "+test=sizes",
+      "+test=slow +seed=3",
+      "+test=gaps +seed=5",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_pclk"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spmv_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/func.sdc", "flow/shift.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/func.sdc",
+      "flow/shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
