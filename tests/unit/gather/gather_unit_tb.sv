@@ -429,8 +429,9 @@ module gather_unit_tb;
     add_group(length, 4, 0, 0, 0);
     window_group_count.push_back(2);
 
-    // Window 1: random offsets and lengths, with an empty group in the middle
-    add_x_load(256);
+    // Window 1: random offsets and lengths, with an empty group in the middle, after an x load whose
+    // TLAST comes two beats late
+    add_x_load(258);
     random_lengths(length, 0, 12);
     add_group(length, 0, 70, 0, 0);
     random_lengths(length, 0, 0);
