@@ -10,7 +10,6 @@ fail() {
 }
 
 target=${1:-build/flow/synth.v}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 build=build/own/four_state
 mkdir -p "$build"
 
@@ -18,21 +17,11 @@ for tool in iverilog vvp python3; do
     command -v "$tool" >/dev/null 2>&1 || fail "$tool is not installed"
 done
 
-# Cell models for every threshold flavour
-# The kit ships RVT models only. The LVT and SLVT cells have the same function, so run-time copies
-# are made with the cell suffix renamed.
+# Cell models
+mapfile -t models < <(tests/own/cell_models.sh) && [ ${#models[@]} -eq 3 ] || fail "cell models could not be prepared"
 library=()
-for flavour in R L SL; do
-    copy=$build/cells_$flavour.v
-    if [ ! -s "$copy" ]; then
-        sources=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$cells/empty.v")
-        for source in "${sources[@]}"; do
-            [ -f "$source" ] || fail "cell model $source is missing"
-        done
-        sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "${sources[@]}" > "$copy.new" && mv "$copy.new" "$copy" \
-            || fail "could not write $copy"
-    fi
-    library+=(-l "$copy")
+for model in "${models[@]}"; do
+    library+=(-l "$model")
 done
 
 # Design sources
@@ -64,5 +53,6 @@ elapsed=$(( $(date +%s) - start ))
 grep -E '^(ERROR|[0-9]+ APB)' "$log" | head -25
 last=$(grep -E '^FOUR_STATE (PASS|FAIL)' "$log" | tail -n 1)
 [ $status -eq 0 ] || fail "vvp exited with $status on $target (see $log)"
-[ "$last" = "FOUR_STATE PASS" ] || fail "${last#FOUR_STATE FAIL: }${last:+ }on $target, ${elapsed} s (see $log)"
+[ -n "$last" ] || fail "the bench gave no verdict on $target (see $log)"
+[ "$last" = "FOUR_STATE PASS" ] || fail "${last#FOUR_STATE FAIL: } on $target, ${elapsed} s (see $log)"
 echo "FOUR_STATE PASS: $target, ${elapsed} s"
