@@ -38,8 +38,18 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set height_step 0.54
 set width_step 0.432
 set margin 2.16
-set die_height [expr {$height_step * round((sqrt($core_target / $aspect) + 2 * $margin) / $height_step)}]
-set die_width [expr {$width_step * round($aspect * $die_height / $width_step)}]
+set start [expr {int((sqrt($core_target / $aspect) + 2 * $margin) / $height_step)}]
+set best_error ""
+for {set steps [expr {$start - 4}]} {$steps <= $start + 4} {incr steps} {
+  set height [expr {$steps * $height_step}]
+  set width [expr {$width_step * round($aspect * $height / $width_step)}]
+  set error [expr {abs(($width - 2 * $margin) * ($height - 2 * $margin) - $core_target)}]
+  if {$best_error eq "" || $error < $best_error} {
+    set best_error $error
+    set die_height $height
+    set die_width $width
+  }
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]

@@ -7,6 +7,10 @@ CLOCK_PERIOD_PS ?= 1111
 RTL_FILES ?= $(shell python3 flow/rtl_files.py files)
 RTL_INCLUDES ?= $(shell python3 flow/rtl_files.py inc)
 RTL_DEFINES ?= $(shell python3 flow/rtl_files.py defines)
+# Read design.json once
+RTL_FILES := $(RTL_FILES)
+RTL_INCLUDES := $(RTL_INCLUDES)
+RTL_DEFINES := $(RTL_DEFINES)
 export FLOW_DIR THREADS PLATFORM_DIR CLOCK_PERIOD_PS RTL_FILES RTL_INCLUDES RTL_DEFINES
 
 FLOW_HASH = $(FLOW_DIR)/hash
@@ -29,7 +33,7 @@ $(FLOW_HASH)/synth.vars: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE flow_libs synth floorplan pdn place cts route final flow_check clean_flow
+.PHONY: FORCE flow_libs synth floorplan pdn place cts route final gds flow_check clean_flow
 
 # Liberty copies, unzipped for ABC
 FLOW_LIB_STAMP = $(FLOW_DIR)/lib/.copied
@@ -66,6 +70,11 @@ $(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl))
 $(eval $(call openroad_stage,cts,$(FLOW_DIR)/place.odb,))
 $(eval $(call openroad_stage,route,$(FLOW_DIR)/cts.odb,))
 $(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,))
+
+# GDS from the final DEF with the platform's layer map
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ -r flow/gds.py > $(FLOW_LOG)/gds.log
+gds: $(FLOW_DIR)/final.gds
 
 # Floorplan and scan targets on the placed design
 flow_check: $(FLOW_DIR)/place.odb

@@ -125,7 +125,7 @@ proc stitch_scan_chains {report} {
       lappend ordered [list $row $position $flops]
     }
     set ordered [lsort -integer -index 1 $ordered]
-    set ordered [lsort -integer -index 0 -stable $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
 
     # Even lengths: cut after the unit that reaches the next share
     set total 0

@@ -1,0 +1,88 @@
+# Clock tree: registers and clock gates first, SRAM clock pins hung on the register tree after
+
+source flow/flow_common.tcl
+source flow/scan.tcl
+open_stage place {slow fast}
+set block [ord::get_db_block]
+
+# Clock wires on M5 and above
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree builder's macro tree
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+  set pin [$inst findITerm clk]
+  dict set srams $inst [$pin getNet]
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag \
+  -buf_list [list BUFx4_ASAP7_75t_$primary_tag BUFx6f_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# Each SRAM joins the leaf net of the nearest ungated register, so that it is clocked
+# with the registers that talk to it.
+proc ungated {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    return [ungated [$input getNet]]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![info exists leaf_ok($net)]} {
+    set leaf_ok($net) [expr {[clock_source $net] eq "clk" && [ungated $net]}]
+  }
+  if {$leaf_ok($net)} {
+    lappend leaves [list {*}[$inst getLocation] $net]
+  }
+}
+dict for {sram old_net} $srams {
+  set pin_box [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$sram findITerm clk] connect $best
+  puts "SRAM [$sram getName] on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+}
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
+
+# Timing repair
+repair_timing -setup -setup_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_constraints cts
+
+estimate_parasitics -placement
+report_clock_skew
+write_timing_reports cts
+save_stage cts
