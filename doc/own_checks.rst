@@ -1,0 +1,154 @@
+Mealhada-SPMV own checks
+========================
+
+The sign-off command judges function, timing, layout and the decks. A few targets of the statement of
+work fall outside it, and short scripts in tests/own cover them: a four-state simulation after reset, the
+share of SLVT cells and a scan shift simulation through every chain. The floorplan and scan targets on
+the placed database (utilization, keep-outs, pin sides, macro orientation, chain structure, routing
+layers) are held by the flow's own check, tests/flow/check_floorplan.tcl, and are not repeated here.
+
+Each script ends with one line that starts with its name and PASS or FAIL, and it exits with a non-zero
+status on FAIL. A script that cannot run (a missing tool or input, an unparsed line, a bench without a
+verdict, a time-out) fails. Work files go to build/own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Script
+     - Target
+     - Input
+   * - four_state.sh
+     - no control output unknown after reset
+     - the RTL, the synthesized netlist or the final netlist
+   * - slvt_share.py
+     - SLVT at most 32% of the cells
+     - a flat Verilog netlist or a DEF
+   * - scan_shift.sh
+     - full scan in eight chains of one clock each, shifting at 100 MHz
+     - a stitched netlist or database, and the flow's chain description
+
+Cell models
+-----------
+
+The gate-level runs use the kit's Verilog cell models under platforms/asap7/verilog/stdcell of the
+flow installation. The kit ships RVT models only, so cell_models.sh writes run-time copies for LVT and
+SLVT with the cell suffix renamed, which is right because the three flavours have the same function.
+Icarus reads the kit's flip-flop primitives correctly. In a one-off run a three-stage shift register of
+DFFHQNx1 moved one stage per edge, and SDFHx1 and ICGx1 followed their truth tables. The SRAMs use the project's
+model sim/fakeram7_256x32.sv, whose read data is unknown except in the cycle after a read.
+
+Icarus prints "sorry: ifnone with an edge-sensitive path is not supported" for three timing arcs of
+DFFASRHQNx1, a cell that the design does not use. The runs are zero-delay and use no specify block.
+
+Four-state simulation
+---------------------
+
+tests/own/four_state.sh runs tests/own/four_state_tb.v with Icarus on the RTL or on a gate netlist.
+Every flop and SRAM word starts unknown. Both resets are held low for 50 ns with clk at 1.111 ns and
+pclk at 10 ns, then released together. The bench idles for 300 clk cycles, makes eleven APB accesses,
+and runs one window of 32 rows: 256 x beats of zeros and one group of four empty chunks, whose 32
+results must all be +0.0 with TLAST on the last.
+
+From 40 ns on, while the resets are still low and after their release, the bench samples the outputs
+at every falling edge of their clock and fails on any X or Z bit in these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Checked
+   * - s_mat_tready, s_x_tready, m_res_tvalid, m_res_tlast, scan_out
+     - every clk cycle
+   * - m_res_tdata
+     - every clk cycle with m_res_tvalid high
+   * - s_apb_pready, s_apb_pslverr
+     - every pclk cycle
+   * - s_apb_prdata
+     - in the access phase of every access
+
+The accesses read WINDOW_ROWS (0x100), CTRL, STALLS and STATUS, make one refused read (address 0x10)
+and one refused write (WINDOW_ROWS of 0), write WINDOW_ROWS to 32 and read it back, and write RUN 1,
+later RUN 0. The expected data and PSLVERR of each access are checked too, so that a known but wrong
+answer is not passed. The window makes m_res_tvalid rise, so the check of m_res_tdata is exercised,
+and a bench that never sees its 32 results fails at its 5 us time-out.
+
+Run it as follows (the argument defaults to build/flow/synth.v)::
+
+    tests/own/four_state.sh rtl
+    tests/own/four_state.sh build/flow/synth.v
+    tests/own/four_state.sh build/flow/final.v
+
+The RTL run needs -gsupported-assertions, because Icarus cannot evaluate the concurrent assertions of
+spmv_lane, spmv_mat_in, spmv_decoder, spmv_gather, spmv_permute and spmv_ctrl. They are left out of
+this run and are checked by the top-level testbench. The rest of the RTL is read as written, with a
+warning that some always_comb blocks of spmv_decoder are sensitive to whole arrays.
+
+The check was seen to fail on a copy of the synthesized netlist in which the first stage of the clk
+reset synchronizer (u_clk_reset.u_sync.u_stage1) takes a constant 1 instead of rst_n. The ready and
+valid outputs then stay unknown, and the bench reports them from 41 ns on.
+
+Not checked: a reset of one clock alone, resets in mid-traffic and an access right after a reset (the
+top-level testbench covers these), any internal node, and outputs before 40 ns, when the
+synchronizers have not yet taken the reset. The run has no timing, so a glitch is not seen.
+
+SLVT share
+----------
+
+tests/own/slvt_share.py counts the instances of a flat Verilog netlist, or the COMPONENTS section of a
+DEF, by threshold flavour from the ASAP7 cell suffix (_SL, _L, _R). It prints the counts and fails
+when the SLVT cells are more than 32% of the standard cells::
+
+    tests/own/slvt_share.py build/flow/final.v
+    tests/own/slvt_share.py build/flow/final.def
+
+The SRAM macros (fakeram7_*) are not standard cells and are left out. Physical-only cells (TAPCELL,
+FILLER and DECAP of every flavour) are left out as well, because they carry no logic and their number
+follows the free area, so counting them would lower the share without any change to the logic. Tie
+cells, buffers, clock gates and clock-tree cells are counted. An instance of any other master, a
+statement that cannot be read, a DEF whose component count differs from its header, or an input
+without standard cells fails the check.
+
+It was seen to fail on tests/own/inputs/slvt_over.v and slvt_over.def, which hold four SLVT cells of
+ten (40%) next to a macro and two physical-only cells.
+
+Not checked: leakage itself, and the share by area rather than by count.
+
+Scan shift
+----------
+
+tests/own/scan_shift.sh simulates the scan shift of a stitched netlist with Icarus. It reads the chain
+description that the flow's scan stitching writes (build/flow/scan_chains.txt), with one header line per
+chain giving its index, clock, length and inversion parity, followed by its flops in order from
+scan_in. Because SDFHx1 has only QN, every flop inverts, and the parity is that of the chain length.
+
+Before the simulation, tests/own/scan_chains.py holds the description against the netlist. It fails
+unless there are chains 0 to 7, seven on clk and one on pclk, each length matches its list, every scan
+flop of the netlist is listed exactly once, and no plain flip-flop or latch is left in the netlist.
+
+The bench tests/own/scan_shift_tb.v holds scan_en and scan_mode at 1 and both resets high, and runs
+two phases at a 10 ns period. In the first only clk runs, and in the second only pclk. In each phase,
+every chain of the running clock gets a 48-bit pattern (0011 four times, then a single one at bit
+24 + i among zeros for chain i), and scan_out[i] must show each bit, inverted when the parity is 1,
+exactly the chain length later. A chain shorter, longer or inverted against its description fails, a
+chain on the wrong port fails on the position of the single one, and a flop of the other clock on a
+chain stops the pattern because its clock is stopped. The chains of the stopped clock must hold their
+scan_out.
+
+A database (.odb) is written out as Verilog under build/own/scan_shift first::
+
+    tests/own/scan_shift.sh build/flow/place.odb build/flow/scan_chains.txt
+    tests/own/scan_shift.sh build/flow/final.v build/flow/scan_chains.txt
+    tests/own/scan_shift.sh tests/own/inputs/scan_small.v tests/own/inputs/scan_small_chains.txt
+
+tests/own/inputs/scan_small.v is a hand-made netlist with the block's ports and eight short chains (one
+behind a clock gate, one on pclk), and it passes with scan_small_chains.txt. The check was seen to fail
+on scan_small_bad_parity.txt, which gives chain 1 the wrong parity, on a copy of scan_small.v in which
+one flop of chain 0 is bypassed, and on a copy in which one flop of the pclk chain is clocked by clk.
+
+Not checked: the capture cycle (scan_en low between shifts), the flop order within a chain against
+the description (the simulation sees only the ends, and tests/flow/check_floorplan.tcl traces the
+structure), hold timing of the shift (the sign-off command times mode shift), and both clocks running
+at once, which in a zero-delay simulation cannot differ from the two phases because no chain mixes the
+clocks.
