@@ -198,6 +198,7 @@ module gather_unit_tb;
   int       expected_x_format = 0;
   int       expected_stalls = 0;
   int       errors = 0;
+  int       mat_beats;
   string    break_mode;
 
   // x window of the window being built
@@ -471,7 +472,14 @@ module gather_unit_tb;
     add_group(length, 0, 30, 0, 0);
     window_group_count.push_back(1);
 
-    // Window 5: the worked example of the cycle rule, 32 rows of 8 without conflicts and without gaps
+    // Window 5: the longest row that the header can give, 65,535 nonzeros, beside short rows
+    add_x_load(256);
+    random_lengths(length, 0, 3);
+    length[2][6] = 65535;
+    add_group(length, -1, 0, 0, 0);
+    window_group_count.push_back(1);
+
+    // Window 6: the worked example of the cycle rule, 32 rows of 8 without conflicts and without gaps
     add_x_load(256);
     random_lengths(length, 8, 8);
     add_group(length, -1, 0, 0, 0);
@@ -705,6 +713,7 @@ module gather_unit_tb;
       break_mode = "none";
     end
     build_windows();
+    mat_beats = mat_queue.size();
 
     // A bad input: the stream carries another offset than the one the expectations were built from.
     if (break_mode == "offset") begin
@@ -729,7 +738,7 @@ module gather_unit_tb;
         repeat (20) @(posedge clk);
       end
       begin
-        repeat (20000) @(posedge clk);
+        repeat (20000 + 2 * mat_beats) @(posedge clk);
         $display("BENCH FAIL watchdog at cycle %0d: window %0d phase %0d", cycle, window, phase);
         errors++;
       end
