@@ -100,6 +100,7 @@ module tb_mealhada_spmv;
   // bench state
   int errors = 0;
   bit abort = 1'b0;
+  bit ended = 1'b0;
   string test_name = "";
   string case_name = "";
   string step = "start";
@@ -184,6 +185,9 @@ module tb_mealhada_spmv;
 
   // reporting
   task automatic end_bench();
+    if (ended)
+      return;
+    ended = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -431,8 +435,8 @@ module tb_mealhada_spmv;
     end
   endtask
 
-  // The three handshake outputs must come from flops, so they may change only at a rising clk edge.
-  always @(s_x_tready or s_mat_tready or m_res_tvalid) begin
+  // The stream outputs come from flops, so they may change only at a rising clk edge.
+  always @(s_x_tready or s_mat_tready or m_res_tvalid or m_res_tlast or m_res_tdata) begin
     if (clk_judge && $realtime != clk_rise_time)
       fail($sformatf("s_x_tready %0d s_mat_tready %0d m_res_tvalid %0d changed %0.3f ns after the clk edge",
                      s_x_tready, s_mat_tready, m_res_tvalid, $realtime - clk_rise_time));
@@ -1182,6 +1186,8 @@ module tb_mealhada_spmv;
     model = meta[4];
     $display("FIGURE cycles %0d", cycles);
     $display("FIGURE model_cycles %0d", model);
+    $display("FIGURE workload_start_ns %0.1f", first_x_time);
+    $display("FIGURE workload_end_ns %0.1f", last_res_time);
     ratio = real'(cycles) / real'(model);
     if (ratio < 0.98 || ratio > 1.02)
       fail($sformatf("workload takes %0d cycles, %0.2f%% of the model's %0d, outside 2%%",
