@@ -50,7 +50,7 @@ timeout 900 vvp -n "$build/$name.vvp" > "$log" 2>&1
 status=$?
 elapsed=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && fail "vvp timed out after 900 s on $target"
-grep -E '^(ERROR|[0-9]+ APB)' "$log" | head -25
+grep -E '^(ERROR|[0-9]+ APB|[a-z_]+ unknown in)' "$log" | head -40
 last=$(grep -E '^FOUR_STATE (PASS|FAIL)' "$log" | tail -n 1)
 [ $status -eq 0 ] || fail "vvp exited with $status on $target (see $log)"
 [ -n "$last" ] || fail "the bench gave no verdict on $target (see $log)"

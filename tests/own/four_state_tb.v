@@ -74,31 +74,52 @@ module four_state_tb;
   integer results = 0;
   integer accesses = 0;
 
-  task report_unknown(input [8*16-1:0] name, input [31:0] value);
+  // Unknown outputs, counted by output; the first three of each are printed
+  localparam OUTPUTS = 9;
+  reg [8*16-1:0] output_name [0:OUTPUTS-1];
+  integer        unknown_count [0:OUTPUTS-1];
+  integer        index;
+
+  initial begin
+    output_name[0] = "s_mat_tready";
+    output_name[1] = "s_x_tready";
+    output_name[2] = "m_res_tvalid";
+    output_name[3] = "m_res_tlast";
+    output_name[4] = "scan_out";
+    output_name[5] = "m_res_tdata";
+    output_name[6] = "s_apb_pready";
+    output_name[7] = "s_apb_pslverr";
+    output_name[8] = "s_apb_prdata";
+    for (index = 0; index < OUTPUTS; index = index + 1)
+      unknown_count[index] = 0;
+  end
+
+  task report_unknown(input integer number, input [31:0] value);
     begin
       errors = errors + 1;
-      if (errors <= 20)
-        $display("ERROR %0.3f ns: %0s is unknown (%h)", $realtime, name, value);
+      unknown_count[number] = unknown_count[number] + 1;
+      if (unknown_count[number] <= 3)
+        $display("ERROR %0.3f ns: %0s is unknown (%h)", $realtime, output_name[number], value);
     end
   endtask
 
   always @(negedge clk) begin
     if (checking) begin
-      if (^s_mat_tready === 1'bx) report_unknown("s_mat_tready", s_mat_tready);
-      if (^s_x_tready === 1'bx) report_unknown("s_x_tready", s_x_tready);
-      if (^m_res_tvalid === 1'bx) report_unknown("m_res_tvalid", m_res_tvalid);
-      if (^m_res_tlast === 1'bx) report_unknown("m_res_tlast", m_res_tlast);
-      if (^scan_out === 1'bx) report_unknown("scan_out", scan_out);
-      if (m_res_tvalid === 1'b1 && ^m_res_tdata === 1'bx) report_unknown("m_res_tdata", m_res_tdata);
+      if (^s_mat_tready === 1'bx) report_unknown(0, s_mat_tready);
+      if (^s_x_tready === 1'bx) report_unknown(1, s_x_tready);
+      if (^m_res_tvalid === 1'bx) report_unknown(2, m_res_tvalid);
+      if (^m_res_tlast === 1'bx) report_unknown(3, m_res_tlast);
+      if (^scan_out === 1'bx) report_unknown(4, scan_out);
+      if (m_res_tvalid === 1'b1 && ^m_res_tdata === 1'bx) report_unknown(5, m_res_tdata);
     end
   end
 
   always @(negedge pclk) begin
     if (checking) begin
-      if (^s_apb_pready === 1'bx) report_unknown("s_apb_pready", s_apb_pready);
-      if (^s_apb_pslverr === 1'bx) report_unknown("s_apb_pslverr", s_apb_pslverr);
+      if (^s_apb_pready === 1'bx) report_unknown(6, s_apb_pready);
+      if (^s_apb_pslverr === 1'bx) report_unknown(7, s_apb_pslverr);
       if (s_apb_psel && s_apb_penable && s_apb_pready === 1'b1 && ^s_apb_prdata === 1'bx)
-        report_unknown("s_apb_prdata", s_apb_prdata);
+        report_unknown(8, s_apb_prdata);
     end
   end
 
@@ -190,6 +211,14 @@ module four_state_tb;
     end
   end
 
+  task report_counts;
+    begin
+      for (index = 0; index < OUTPUTS; index = index + 1)
+        if (unknown_count[index] > 0)
+          $display("%0s unknown in %0d samples", output_name[index], unknown_count[index]);
+    end
+  endtask
+
   // Sequence
   initial begin
     #40;
@@ -224,6 +253,7 @@ module four_state_tb;
     repeat (50) @(posedge clk);
 
     $display("%0d APB accesses, %0d x beats, %0d matrix beats, %0d results", accesses, x_beats, mat_beats, results);
+    report_counts;
     if (errors == 0)
       $display("FOUR_STATE PASS");
     else
@@ -234,6 +264,7 @@ module four_state_tb;
   initial begin
     #5000;
     $display("%0d APB accesses, %0d x beats, %0d matrix beats, %0d results", accesses, x_beats, mat_beats, results);
+    report_counts;
     $display("FOUR_STATE FAIL: time-out at 5000 ns");
     $finish;
   end
