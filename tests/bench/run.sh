@@ -35,7 +35,7 @@ mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 
 # The kit's primitive flip-flops pass data through two stages in one edge under Verilator, so the
 # flip-flops come from dff.v, and the library files (-v) supply only the clock gate.
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
     --build-jobs 8 -Mdir "$build/obj" --top-module tb_mealhada_spmv -o tb_mealhada_spmv \
     tb/tb_mealhada_spmv.sv "${rtl[@]}" sim/fakeram7_256x32.sv \
     "$cells/dff.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \

@@ -1,0 +1,196 @@
+Mealhada-SPMV verification
+==========================
+
+The top-level testbench ``tb_mealhada_spmv`` (tb/tb_mealhada_spmv.sv) drives ``mealhada_spmv`` through its
+ports only and checks it against the specification, the interface description and the cases that the
+reference model writes into tests/cases (model/make_cases.py). It was written from those documents,
+not from the RTL. It has twelve runs, selected with ``+test=NAME``, and each run ends with
+``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+How the bench works
+-------------------
+
+clk runs at the period given by ``+period_ns`` (1.111 ns), and pclk at 10 ns with a start offset of
+3.7 ns, so the two clocks drift slowly against each other. Stream inputs are driven a fifth of a clk
+period after the rising edge and every output is sampled at 85% of the period, just before the next
+edge. The APB master drives 1 ns after a pclk edge and samples 1 ns before the next one. Gate-level
+netlists without delays therefore see the same handshakes as the RTL. No output is judged before a
+reset has been low for three edges of its clock.
+
+Each case is read with ``$readmemh`` into fixed arrays (4,096 x beats, 32,768 matrix beats, 2,048
+results, 64 windows). The bench then walks the matrix stream itself. It finds every window's groups and
+header beats, and it recomputes from the stream format alone each window's format, x format, offset
+range and duplicate bits and its conflict stalls (one cycle per extra distinct word in the busiest bank
+of each slot). These must agree with meta words 6, 7 and 8 of the case, so the model is checked too.
+The per-window figures let runs that stop between windows check STATUS and STALLS exactly.
+
+The sources follow the AXI4-Stream rules. TVALID, once raised, stays with the same beat until it is
+taken. With gaps enabled, TVALID is dropped at random between beats, and the idle data is random.
+m_res_tready is held high or driven at random. A scoreboard compares every result beat with the case,
+data and TLAST, and accepts any of the four candidates where the case flags a duplicated row. While a
+result waits, m_res_tvalid, m_res_tdata and m_res_tlast must not change.
+
+Every run also checks the following throughout:
+
+- s_x_tready, s_mat_tready and m_res_tvalid are 0 while rst_n has been low for three clk edges, and
+  they and m_res_tdata change only at a rising clk edge.
+- s_apb_pready is 0 while presetn has been low for three pclk edges, and 1 in every access cycle once
+  presetn has been high for four edges (no wait states).
+- Refused accesses answer PSLVERR and reads of them return 0, and accepted ones answer without PSLVERR.
+- STATUS busy reads 1 in the access that follows a RUN write, and in every read from 100 ns after the
+  first x beat to the last result. After the last result busy must fall within 3 us, and then the
+  stream ports must stay idle for 300 ns or more.
+- When a case is finished every x and matrix beat has been taken, no beat more, and every result has
+  arrived.
+
+A run stops with ``BENCH FAIL`` when no stream handshake happens for 5,000 clk cycles while one is
+awaited, when PREADY stays 0 for 100 pclk cycles, after 20 failed checks, or at 2 ms of simulated time.
+
+Runs
+----
+
+A back-to-back case starts from a reset of both clocks, clears STATUS, writes WINDOW_ROWS and RUN, and
+clears RUN once the last window's x load has begun, which changes none of the case's cycles. It then
+checks the case's STATUS bits and STALLS exactly. Where the case and the run allow it, the cycle count
+N (from the first x handshake to the last result handshake, both included) must equal the model's M.
+A window-by-window case writes WINDOW_ROWS and RUN for each window, clears RUN as the load begins,
+waits for busy to fall, and checks that window's own STATUS bits and STALLS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Findings
+   * - workload
+     - workload case (4 windows of 256 rows), back to back, every TVALID and TREADY high
+     - results, STATUS, STALLS, busy; prints ``FIGURE cycles``, ``FIGURE model_cycles`` and the span
+       of the run (``workload_start_ns``, ``workload_end_ns``); fails if N is outside 2% of M
+     - R6, R11
+   * - peak
+     - peak case (256 rows of 16, conflict-free), back to back
+     - results, N equal to M, prints ``FIGURE peak_nnz_per_cycle``, which must match meta word 9
+     - R1, R7
+   * - exact
+     - conflicts, short_rows and length8, each back to back
+     - results, STATUS, STALLS, N equal to M for each
+     - R1, R6, R7
+   * - duplicates
+     - duplicates and random, each back to back
+     - results with either candidate of a duplicated row, duplicate bit set, N equal to M
+     - R11, R12
+   * - special
+     - fp_special and offsets, each back to back
+     - results bit for bit, offset range bit, STALLS, N equal to M
+     - (arithmetic, offsets)
+   * - framing
+     - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
+       in the last window), back to back, then again window by window
+     - results of every window, format and x format bits per window, N equal to M
+     - R9, S4
+   * - sizes
+     - sizes case window by window (WINDOW_ROWS 1, 256, 40, 256, 33, 256)
+     - results and TLAST position of every window, STATUS and STALLS per window, under the watchdog
+     - R2
+   * - slow
+     - conflicts, short_rows and workload with m_res_tready high 40%, 60% and 20% of cycles
+       (``+seed=3``)
+     - results, m_res stable while waiting, STATUS, STALLS
+     - slow consumer
+   * - gaps
+     - conflicts, short_rows and random with 30% TVALID gaps on s_x and s_mat, then workload with
+       gaps and m_res_tready at 50% (``+seed=5``)
+     - results, STATUS, STALLS
+     - input gaps
+   * - registers
+     - reset values, WINDOW_ROWS limits, 13 other addresses read and written, reserved bits, STALLS
+       over two conflicts windows, errors from offsets, duplicates and framing, then sizes and workload
+       with RUN cleared, WINDOW_ROWS written and RUN set in 60 ns during each window
+     - PSLVERR cases and no register change, W1C bit by bit in the next access and 1 us later, STALLS
+       accumulating across rounds and cleared by any write, refused WINDOW_ROWS while RUN is 1, every
+       toggled window exact, new size from the next window, workload still N equal to M
+     - R2, R4, R5, S3
+   * - reset_clk
+     - rst_n pulsed for 60 ns in short_rows while the lane FIFOs hold results, then for 40 ns while a
+       workload window drains and again in the next window's matrix, then five 40 ns pulses at
+       different phases with the engine idle; an APB read during and right after each reset
+     - ports 0 and changing only at clk edges during the reset, APB without wait states, STATUS bit 1
+       set, engine idle after RUN is written 1 again, then after RUN 0 and 1 the restarted windows
+       exact with no duplicate bit and exact STALLS
+     - R3, S5, S6
+   * - reset_pclk
+     - presetn pulsed mid-window in random with no APB traffic, then at the end of a conflicts
+       window, then six times with a WINDOW_ROWS write driven as presetn rises (0.3 to 9.6 ns after a
+       pclk edge), and once with a write begun during the reset
+     - CTRL and WINDOW_ROWS at reset values in the first access, engine stops after the window,
+       cleared STATUS and STALLS stay clear for 1 us, next window's events exact, a window started
+       at the boundary is whole, every write kept and read back
+     - R3, R5, R10, S2
+
+R8 and R13 are floorplan checks outside the bench. The latency assertion of R1 sits in spmv_gather.
+tests/bench/run.sh builds with ``--assert``, so it and the RTL's other assertions are evaluated in
+every run, and the short_rows and peak cases exercise it. For R7, a credit hold at L = 8 would add
+cycles, so the N equal to M of length8 and peak shows that none occurs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Cycles N of the workload
+     - 3,667
+     - workload
+   * - Model cycles M of the workload
+     - 3,667
+     - workload
+   * - Peak nonzeros per cycle
+     - 8.000 (4,096 nonzeros over 512 slot cycles)
+     - peak
+
+The exact runs gave N equal to M for conflicts (963), short_rows (1,289), length8 (845), duplicates
+(555), random (1,632), fp_special (404), offsets (772) and framing (2,860), and the workload with RUN
+toggled in every window also took 3,667 cycles.
+
+Running the bench
+-----------------
+
+``tests/bench/run.sh`` builds the bench with Verilator into build/bench and runs every run, printing
+each run's FIGURE lines and last line and a final count of passed and failed runs. Run names given as
+arguments select runs. The build takes about a minute and the twelve runs about 3 s together. The
+kit's dff.v supplies the flip-flops of the synchronizers, and the clock gate comes from the kit's
+sequential cell library. The sign-off command builds the same bench from design.json and appends
+``+period_ns=1.111``.
+
+The bench was seen to fail on bad input. With a scratch copy of tests/cases under build/bench/bad in
+which bit 4 of result beat 38 of short_rows was inverted and meta word 4 of conflicts was raised by
+one, the exact run printed::
+
+   ERROR at 2424.700 ns [conflicts back to back]: cycle count 963 differs from the model's 964
+   ERROR at 3770.345 ns [short_rows back to back]: result beat 38 (window 0 row 38): 3b3d17af, expected 3b3d17bf
+   2 check(s) failed in run exact
+   BENCH FAIL
+
+A missing case file, a case whose duplicate bit was removed from meta word 6, and an unknown run name
+also ended in ``BENCH FAIL``.
+
+What is not covered
+-------------------
+
+- STALLS saturation at 0xFFFF_FFFF needs 2^32 stall cycles and is not reached.
+- Mode shift is not simulated here. scan_en, scan_mode and scan_in are held at 0, and scan_out is not
+  checked, since it is the chain output once the flow has stitched the chains.
+- The back-to-back 32-row windows with an empty next group of the second review (S1) need a case that
+  the model does not write yet.
+- After a reset of one clock alone, events of the round in flight may be lost or may still arrive, so
+  STATUS and STALLS are only bounded in the first read after a pclk reset, and exact again from the
+  next clear.
+- m_res_tdata and s_apb_prdata are not checked when not valid, because the interface leaves them free.
+- The bench runs at one clk period and one pclk phase offset. The phases between the clocks change
+  only by the slow drift and by the chosen reset and release times.
+- A short x load in the first window after power-on leaves bank words undefined, so no case has one.
