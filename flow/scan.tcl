@@ -166,7 +166,7 @@ proc stitch_scan_chains {report} {
       }
       drive_port "scan_out\[$index\]" $previous
       set length [llength $chain]
-      puts $stream "chain $index clock $clock length $length inversions [expr {$length % 2}]"
+      puts $stream "chain $index clock $clock length $length parity [expr {$length % 2}]"
       foreach flop $chain {
         puts $stream "  [$flop getName]"
       }
