@@ -89,11 +89,14 @@ waits for busy to fall, and checks that window's own STATUS bits and STALLS.
      - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
        in the last window), back to back, then again window by window
      - results of every window, format and x format bits per window, N equal to M
-     - R9, S4
+     - R9
    * - sizes
-     - sizes case window by window (WINDOW_ROWS 1, 256, 40, 256, 33, 256)
-     - results and TLAST position of every window, STATUS and STALLS per window, under the watchdog
-     - R2
+     - sizes case window by window (WINDOW_ROWS 1, 256, 40, 256, 33, 256), then turns back to back
+       (32-row windows, one of them an empty group, and a one-beat x load right after a window of
+       rows of length 8)
+     - results and TLAST position of every window, STATUS and STALLS per window, under the watchdog,
+       N equal to M for turns
+     - R2, S1, S4
    * - slow
      - conflicts, short_rows and workload with m_res_tready high 40%, 60% and 20% of cycles
        (``+seed=3``)
@@ -154,8 +157,8 @@ Figures
      - peak
 
 The exact runs gave N equal to M for conflicts (963), short_rows (1,289), length8 (845), duplicates
-(555), random (1,632), fp_special (404), offsets (772) and framing (2,860), and the workload with RUN
-toggled in every window also took 3,667 cycles.
+(555), random (1,632), fp_special (404), offsets (772), framing (2,860) and turns (1,551), and the
+workload with RUN toggled in every window also took 3,667 cycles.
 
 Running the bench
 -----------------
@@ -185,8 +188,6 @@ What is not covered
 - STALLS saturation at 0xFFFF_FFFF needs 2^32 stall cycles and is not reached.
 - Mode shift is not simulated here. scan_en, scan_mode and scan_in are held at 0, and scan_out is not
   checked, since it is the chain output once the flow has stitched the chains.
-- The back-to-back 32-row windows with an empty next group of the second review (S1) need a case that
-  the model does not write yet.
 - After a reset of one clock alone, events of the round in flight may be lost or may still arrive, so
   STATUS and STALLS are only bounded in the first read after a pclk reset, and exact again from the
   next clear.

@@ -1243,6 +1243,7 @@ module tb_mealhada_spmv;
 
   task automatic test_sizes();
     run_windows("sizes");
+    run_back_to_back("turns", 1'b1);
   endtask
 
   task automatic test_slow();
