@@ -174,6 +174,7 @@ module tb_mealhada_spmv;
   int last_slot_beat = 0;
 
   bit expect_idle = 1'b0;
+  bit edge_check = 1'b1;
   bit streaming = 1'b0;
   longint progress_cycle = 0;
 
@@ -437,7 +438,7 @@ module tb_mealhada_spmv;
 
   // The stream outputs come from flops, so they may change only at a rising clk edge.
   always @(s_x_tready or s_mat_tready or m_res_tvalid or m_res_tlast or m_res_tdata) begin
-    if (clk_judge && $realtime != clk_rise_time)
+    if (clk_judge && edge_check && $realtime != clk_rise_time)
       fail($sformatf("s_x_tready %0d s_mat_tready %0d m_res_tvalid %0d changed %0.3f ns after the clk edge",
                      s_x_tready, s_mat_tready, m_res_tvalid, $realtime - clk_rise_time));
   end
@@ -1540,6 +1541,55 @@ module tb_mealhada_spmv;
       apb_write(STATUS, RESET_SEEN);
       expect_register(STATUS, 32'h0, EVENTS, "STATUS after clearing clk reset seen");
     end
+
+    test_scan_mode_resets();
+  endtask
+
+  // With scan_mode 1 the reset synchronizers are bypassed, so each reset acts before the next edge of
+  // its clock, and the outputs that it forces may change between edges.
+  task automatic test_scan_mode_resets();
+    longint cycles;
+
+    step = "resets with scan_mode 1";
+    full_reset();
+    load_case("conflicts");
+    streams_from(0, windows);
+    scan_mode = 1'b1;
+    @(posedge pclk);
+    #(2.0);
+    presetn = 1'b0;
+    #(6.0);
+    if (s_apb_pready)
+      fail("s_apb_pready is still 1 6 ns after presetn fell with scan_mode 1");
+    #(RESET_NS);
+    release_pclk_reset(3.0);
+    expect_register(WINDOW_ROWS, 32'h100, 32'hFFFF_FFFF, "WINDOW_ROWS after a pclk reset with scan_mode 1");
+    set_window_rows(meta[5]);
+    start_engine();
+
+    wait_x_beats(x_start[0] + 10, 1'b0);
+    edge_check = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(period_ns * 0.3);
+    if (s_x_tready)
+      fail("s_x_tready is still 1 after rst_n fell with scan_mode 1");
+    pulse_clk_reset(0, 40.0);
+    wait_clk(4);
+    edge_check = 1'b1;
+    restart_after_clk_reset();
+    wait_x_beats(x_start[windows - 1] + 1, 1'b0);
+    apb_write(CTRL, 32'h0);
+    wait_results(res_beats, 1'b0);
+    wait_idle();
+    check_consumed(windows);
+    check_events(case_errors, case_stalls, "after conflicts with scan_mode 1");
+    cycles = measured_cycles();
+    $display("case %s with scan_mode 1 after a clk reset: cycles %0d, model %0d", case_name, cycles, meta[4]);
+    if (cycles != meta[4])
+      fail($sformatf("cycle count %0d after a clk reset differs from the model's %0d", cycles, meta[4]));
+    scan_mode = 1'b0;
   endtask
 
   // Releases presetn at a given time after a pclk edge with a write driven from that moment, so that
