@@ -118,10 +118,12 @@ waits for busy to fall, and checks that window's own STATUS bits and STALLS.
    * - reset_clk
      - rst_n pulsed for 60 ns in short_rows while the lane FIFOs hold results, then for 40 ns while a
        workload window drains and again in the next window's matrix, then five 40 ns pulses at
-       different phases with the engine idle; an APB read during and right after each reset
+       different phases with the engine idle; an APB read during and right after each reset; last,
+       conflicts with scan_mode 1, presetn and rst_n each pulsed mid-cycle
      - ports 0 and changing only at clk edges during the reset, APB without wait states, STATUS bit 1
        set, engine idle after RUN is written 1 again, then after RUN 0 and 1 the restarted windows
-       exact with no duplicate bit and exact STALLS
+       exact with no duplicate bit and exact STALLS; with scan_mode 1, PREADY and s_x_tready 0 before
+       the next edge, and conflicts restarted with N equal to M
      - R3, S5, S6
    * - reset_pclk
      - presetn pulsed mid-window in random with no APB traffic, then at the end of a conflicts
@@ -186,8 +188,9 @@ What is not covered
 -------------------
 
 - STALLS saturation at 0xFFFF_FFFF needs 2^32 stall cycles and is not reached.
-- Mode shift is not simulated here. scan_en, scan_mode and scan_in are held at 0, and scan_out is not
-  checked, since it is the chain output once the flow has stitched the chains.
+- Mode shift is not simulated here. scan_en and scan_in are held at 0, scan_mode is 1 only in the
+  reset bypass part of reset_clk, and scan_out is not checked, since it is the chain output once the
+  flow has stitched the chains.
 - After a reset of one clock alone, events of the round in flight may be lost or may still arrive, so
   STATUS and STALLS are only bounded in the first read after a pclk reset, and exact again from the
   next clear.
