@@ -1,8 +1,4 @@
-// Unit bench of spmv_fmul, spmv_fadd and one spmv_lane against vectors from the reference model.
-// Each unit gets one vector per cycle and is compared bit for bit after its latency. The lane runs
-// its stream twice, with a reset between, and keeps the decoder's credit rule so that its FIFO
-// fills under backpressure without overflowing. +mode=spacing and +mode=overflow break the lane's
-// input rules on purpose, and those runs must end in an assertion failure.
+// Unit bench of the lane arithmetic and one lane against the reference model
 `timescale 1ns / 1ps
 
 module lane_unit_tb;

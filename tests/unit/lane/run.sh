@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane unit tests: model vectors, a Verilator build and the checking and rule-break runs
+# Lane unit tests
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,7 +8,7 @@ seed=${SEED:-1}
 mkdir -p "$build"
 cd "$root"
 
-# The kit's clock gate cell has no simulation model, so the unit bench uses a latch-based stand-in.
+# A latch-based stand-in for the clock gate keeps the kit's cell models out of the unit build.
 cat > "$build/spmv_clock_gate.sv" <<'EOF'
 module spmv_clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gclk);
   logic enable_latched;
