@@ -27,7 +27,7 @@ yosys chformal -remove
 # Generic synthesis
 # The kit's adder map is left out: the generic carry-lookahead and ABC's own
 # mapping gave faster multipliers and adders than FAx1/HAxp5 chains.
-yosys synth -top $top -flatten -booth -noabc
+yosys synth -top $top -flatten -noabc
 yosys opt_clean -purge
 
 # Flops are named after their output wires, so that equivalence matches them by name
@@ -44,8 +44,12 @@ yosys dfflegalize -cell {$_DFF_P_} 01
 yosys dfflibmap -liberty $seq_lib {*}$dont_use_args
 yosys opt -purge
 
-# Logic in LVT and RVT; SLVT is left to timing repair, which keeps it under the cap
-set abc_args [list -D $::env(CLOCK_PERIOD_PS)]
+# Logic in LVT and RVT; SLVT is left to timing repair, which keeps it under the cap.
+# ABC's default script runs dc2, which turns the prefix adders back into ripple carry (a 28-bit
+# add took 1,014 ps with it and 524 ps without), so we map with our own script. The target leaves
+# room for clock-to-output, setup and wire, which ABC's delay model doesn't see.
+set abc_script "+strash;&get -n;&fraig -x;&put;scorr;&get -n;&dch -f;&nf -D 750;&put"
+set abc_args [list -script $abc_script]
 foreach lib [cell_libs SS {LVT RVT}] {
   lappend abc_args -liberty $lib
 }
