@@ -125,7 +125,10 @@ scan_in. Because SDFHx1 has only QN, every flop inverts, and the parity is that 
 
 Before the simulation, tests/own/scan_chains.py holds the description against the netlist. It fails
 unless there are chains 0 to 7, seven on clk and one on pclk, each length matches its list, every scan
-flop of the netlist is listed exactly once, and no plain flip-flop or latch is left in the netlist.
+flop of the netlist is listed exactly once, no plain flip-flop or latch is left in the netlist, and each
+bit of scan_out has exactly one driver. The last rule looks at the Verilog text because a net left over
+in the database under a port's name is written out as a second driver of that port, which a trace of
+the database does not see.
 
 The bench tests/own/scan_shift_tb.v holds scan_en and scan_mode at 1 and both resets high, and runs
 two phases at a 10 ns period. In the first only clk runs, and in the second only pclk. In each phase,

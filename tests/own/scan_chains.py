@@ -61,6 +61,14 @@ def check(chains, netlist):
     if other_state:
         problems.append(f"{len(other_state)} flops or latches are not scan flops: {', '.join(other_state[:5])}")
 
+    # A port bit driven twice shows X in simulation but would still pass a structural trace of the database.
+    for index in range(CHAINS):
+        bit = rf"scan_out\s*\[\s*{index}\s*\]"
+        drivers = len(re.findall(rf"\.(?:Y|QN|Q|GCLK|H|L|CON|SN)\s*\(\s*{bit}\s*\)", text))
+        drivers += len(re.findall(rf"\bassign\s+{bit}\s*=", text))
+        if drivers != 1:
+            problems.append(f"scan_out[{index}] has {drivers} drivers in {netlist}")
+
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     repeated = len(listed) - len(set(listed))
     missing = sorted(set(listed) - scan_flops)
@@ -88,7 +96,7 @@ def main():
     for problem in problems:
         print(f"ERROR {problem}")
     if problems:
-        print(f"SCAN_SHIFT FAIL: {chains_file} does not describe {netlist}")
+        print(f"SCAN_SHIFT FAIL: {len(problems)} problems in {netlist} or {chains_file}")
         return 1
 
     with open(include, "w", encoding="utf-8") as stream:
