@@ -103,6 +103,14 @@ module four_state_tb;
     end
   endtask
 
+  task report_counts;
+    begin
+      for (index = 0; index < OUTPUTS; index = index + 1)
+        if (unknown_count[index] > 0)
+          $display("%0s unknown in %0d samples", output_name[index], unknown_count[index]);
+    end
+  endtask
+
   always @(negedge clk) begin
     if (checking) begin
       if (^s_mat_tready === 1'bx) report_unknown(0, s_mat_tready);
@@ -210,14 +218,6 @@ module four_state_tb;
       s_mat_tlast = mat_beats == 3;
     end
   end
-
-  task report_counts;
-    begin
-      for (index = 0; index < OUTPUTS; index = index + 1)
-        if (unknown_count[index] > 0)
-          $display("%0s unknown in %0d samples", output_name[index], unknown_count[index]);
-    end
-  endtask
 
   // Sequence
   initial begin
