@@ -59,8 +59,11 @@ at every falling edge of their clock and fails on any X or Z bit in these:
 
    * - Output
      - Checked
-   * - s_mat_tready, s_x_tready, m_res_tvalid, m_res_tlast, scan_out
+   * - s_mat_tready, s_x_tready, m_res_tvalid, m_res_tlast
      - every clk cycle
+   * - scan_out
+     - every clk cycle in shift mode only; in mode func it shows the last flop of each chain, a data flop
+       without reset, which the interface description gives as not meaningful
    * - m_res_tdata
      - every clk cycle with m_res_tvalid high
    * - s_apb_pready, s_apb_pslverr
@@ -110,7 +113,7 @@ cells, buffers, clock gates and clock-tree cells are counted. An instance of any
 statement that cannot be read, a DEF whose component count differs from its header, or an input
 without standard cells fails the check.
 
-It was seen to fail on tests/own/inputs/slvt_over.v and slvt_over.def, which hold four SLVT cells of
+It was seen to fail on tests/cases/own/slvt_over.v and slvt_over.def, which hold four SLVT cells of
 ten (40%) next to a macro and two physical-only cells.
 
 Not checked: leakage itself, and the share by area rather than by count.
@@ -143,9 +146,9 @@ A database (.odb) is written out as Verilog under build/own/scan_shift first::
 
     tests/own/scan_shift.sh build/flow/place.odb build/flow/scan_chains.txt
     tests/own/scan_shift.sh build/flow/final.v build/flow/scan_chains.txt
-    tests/own/scan_shift.sh tests/own/inputs/scan_small.v tests/own/inputs/scan_small_chains.txt
+    tests/own/scan_shift.sh tests/cases/own/scan_small.v tests/cases/own/scan_small_chains.txt
 
-tests/own/inputs/scan_small.v is a hand-made netlist with the block's ports and eight short chains (one
+tests/cases/own/scan_small.v is a hand-made netlist with the block's ports and eight short chains (one
 behind a clock gate, one on pclk), and it passes with scan_small_chains.txt. The check was seen to fail
 on scan_small_bad_parity.txt, which gives chain 1 the wrong parity, on a copy of scan_small.v in which
 one flop of chain 0 is bypassed, and on a copy in which one flop of the pclk chain is clocked by clk.

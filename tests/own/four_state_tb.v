@@ -117,7 +117,8 @@ module four_state_tb;
       if (^s_x_tready === 1'bx) report_unknown(1, s_x_tready);
       if (^m_res_tvalid === 1'bx) report_unknown(2, m_res_tvalid);
       if (^m_res_tlast === 1'bx) report_unknown(3, m_res_tlast);
-      if (^scan_out === 1'bx) report_unknown(4, scan_out);
+      // scan_out shows the last flop of each chain, a data flop without reset, so it is judged only in shift mode
+      if (scan_mode === 1'b1 && ^scan_out === 1'bx) report_unknown(4, scan_out);
       if (m_res_tvalid === 1'b1 && ^m_res_tdata === 1'bx) report_unknown(5, m_res_tdata);
     end
   end
