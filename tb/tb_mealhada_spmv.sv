@@ -651,6 +651,10 @@ module tb_mealhada_spmv;
     base = {"tests/cases/", name};
     suffixes = '{".x.hex", ".mat.hex", ".res.hex", ".alt.hex", ".win.hex", ".meta.hex"};
     case_name = name;
+    if (lane_rotation != 0)
+      case_name = {case_name, $sformatf(" with lanes rotated by %0d", lane_rotation)};
+    if (chunks_reversed)
+      case_name = {case_name, " with chunks reversed"};
     foreach (suffixes[i]) begin
       if (!file_exists({base, suffixes[i]})) begin
         fatal({"missing case file ", base, suffixes[i]});
@@ -667,7 +671,55 @@ module tb_mealhada_spmv;
     $readmemh({base, ".mat.hex"}, mat_mem);
     $readmemh({base, ".res.hex"}, res_mem);
     $readmemh({base, ".alt.hex"}, alt_mem);
+    if (lane_rotation != 0)
+      rotate_lanes();
     parse_case();
+    if (chunks_reversed) begin
+      reverse_chunks();
+      parse_case();
+    end
+  endtask
+
+  // Case variants. A row's result depends only on its own values, offsets and index, and a slot's
+  // stall count only on the set of words that it reads, so moving every row to another lane, or
+  // reversing the chunk order of a well-formed group, keeps every result, error bit and stall count.
+  // The cycle count may change, because the writer's order and the credit holds do.
+  int lane_rotation = 0;
+  bit chunks_reversed = 1'b0;
+  bit group_well_formed [GROUPS];
+  int group_longest [GROUPS];
+
+  task automatic rotate_lanes();
+    logic [255:0] data;
+    for (int b = 0; b < meta[2] && b < MAT_BEATS; b++) begin
+      data = mat_mem[b][255:0];
+      for (int i = 0; i < LANES; i++)
+        mat_mem[b][32 * ((i + lane_rotation) % LANES) +: 32] = data[32 * i +: 32];
+    end
+  endtask
+
+  task automatic swap_beats(int first, int second);
+    logic [259:0] beat;
+    beat = mat_mem[first];
+    mat_mem[first] = mat_mem[second];
+    mat_mem[second] = beat;
+  endtask
+
+  task automatic reverse_chunks();
+    int first;
+    int beats;
+    for (int g = 0; g < group_base[windows]; g++) begin
+      if (group_well_formed[g]) begin
+        first = group_first[g];
+        beats = 4 + 4 * group_longest[g];
+        for (int q = 0; q < beats; q += 4) begin
+          swap_beats(first + q, first + q + 3);
+          swap_beats(first + q + 1, first + q + 2);
+        end
+        for (int q = 0; q < beats; q++)
+          mat_mem[first + q][256] = q == beats - 1;
+      end
+    end
   endtask
 
   function automatic int groups_of(int window);
@@ -802,7 +854,9 @@ module tb_mealhada_spmv;
           position++;
         end
 
-        if (position != (longest == 0 ? 4 : 4 + 4 * longest))
+        group_longest[group] = longest;
+        group_well_formed[group] = position == 4 + 4 * longest;
+        if (!group_well_formed[group])
           window_errors[window] |= FORMAT;
         group++;
       end
@@ -1044,7 +1098,7 @@ module tb_mealhada_spmv;
 
     cycles = measured_cycles();
     model = meta[4];
-    $display("case %s: cycles %0d, model %0d", name, cycles, model);
+    $display("case %s: cycles %0d, model %0d", case_name, cycles, model);
     if (exact && res_ready_percent == 100 && x_gap_percent == 0 && mat_gap_percent == 0 && cycles != model)
       fail($sformatf("cycle count %0d differs from the model's %0d", cycles, model));
   endtask
@@ -1230,11 +1284,31 @@ module tb_mealhada_spmv;
     if (duplicate_beats == 0)
       fail("no result beat carries the duplicate flag");
     run_back_to_back("random", 1'b1);
+    chunks_reversed = 1'b1;
+    lane_rotation = 2;
+    run_back_to_back("duplicates", 1'b0);
+    lane_rotation = 5;
+    run_back_to_back("random", 1'b0);
+    chunks_reversed = 1'b0;
+    lane_rotation = 0;
   endtask
 
+  // The special values of fp_special and the workload's values pass through every lane.
   task automatic test_special();
     run_back_to_back("fp_special", 1'b1);
+    for (int rotation = 1; rotation < LANES; rotation++) begin
+      lane_rotation = rotation;
+      run_back_to_back("fp_special", 1'b0);
+    end
+    lane_rotation = 0;
     run_back_to_back("offsets", 1'b1);
+    for (int rotation = 1; rotation < LANES; rotation++) begin
+      lane_rotation = rotation;
+      chunks_reversed = rotation % 2 == 1;
+      run_back_to_back("workload", 1'b0);
+    end
+    lane_rotation = 0;
+    chunks_reversed = 1'b0;
   endtask
 
   task automatic test_framing();
@@ -1245,6 +1319,14 @@ module tb_mealhada_spmv;
   task automatic test_sizes();
     run_windows("sizes");
     run_back_to_back("turns", 1'b1);
+
+    // groups whose only rows are in chunk 3
+    chunks_reversed = 1'b1;
+    lane_rotation = 6;
+    run_windows("sizes");
+    run_back_to_back("turns", 1'b0);
+    chunks_reversed = 1'b0;
+    lane_rotation = 0;
   endtask
 
   task automatic test_slow();
