@@ -24,6 +24,15 @@ range and duplicate bits and its conflict stalls (one cycle per extra distinct w
 of each slot). These must agree with meta words 6, 7 and 8 of the case, so the model is checked too.
 The per-window figures let runs that stop between windows check STATUS and STALLS exactly.
 
+Some runs also use two variants of a case that the bench makes itself. A row's result depends only on
+its own values, offsets and index, and a slot's stall count only on the words that it reads. Moving
+every row to another lane (the lane fields of every matrix beat rotated by a fixed amount), or
+reversing the chunk order of every well-formed group, therefore keeps the case's results, error bits
+and stalls, which the bench's own recount confirms against the meta words. Only the cycle count may
+change, because the writer's order and the credit holds do, so the variants are not held to M. With
+rotation the special values of a case reach every lane, and reversal makes groups whose only rows are
+in chunk 3, which sorted cases never have.
+
 The sources follow the AXI4-Stream rules. TVALID, once raised, stays with the same beat until it is
 taken. With gaps enabled, TVALID is dropped at random between beats, and the idle data is random.
 m_res_tready is held high or driven at random. A scoreboard compares every result beat with the case,
@@ -78,13 +87,16 @@ waits for busy to fall, and checks that window's own STATUS bits and STALLS.
      - results, STATUS, STALLS, N equal to M for each
      - R1, R6, R7
    * - duplicates
-     - duplicates and random, each back to back
-     - results with either candidate of a duplicated row, duplicate bit set, N equal to M
+     - duplicates and random, each back to back, then each again with chunks reversed and lanes
+       rotated by 2 and 5
+     - results with either candidate of a duplicated row, duplicate bit set, STALLS, N equal to M for
+       the plain cases
      - R11, R12
    * - special
-     - fp_special and offsets, each back to back
-     - results bit for bit, offset range bit, STALLS, N equal to M
-     - (arithmetic, offsets)
+     - fp_special with lanes rotated by 0 to 7, offsets, then workload with lanes rotated by 1 to 7
+       and chunks reversed on odd rotations, each back to back
+     - results bit for bit, offset range bit, STALLS, N equal to M for the plain cases
+     - (arithmetic in every lane, offsets)
    * - framing
      - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
        in the last window), back to back, then again window by window
@@ -93,7 +105,7 @@ waits for busy to fall, and checks that window's own STATUS bits and STALLS.
    * - sizes
      - sizes case window by window (WINDOW_ROWS 1, 256, 40, 256, 33, 256), then turns back to back
        (32-row windows, one of them an empty group, and a one-beat x load right after a window of
-       rows of length 8)
+       rows of length 8), then both again with chunks reversed and lanes rotated by 6
      - results and TLAST position of every window, STATUS and STALLS per window, under the watchdog,
        N equal to M for turns
      - R2, S1, S4
@@ -167,7 +179,7 @@ Running the bench
 
 ``tests/bench/run.sh`` builds the bench with Verilator into build/bench and runs every run, printing
 each run's FIGURE lines and last line and a final count of passed and failed runs. Run names given as
-arguments select runs. The build takes about a minute and the twelve runs about 3 s together. The
+arguments select runs. The build takes about a minute and the twelve runs about 5 s together. The
 kit's dff.v supplies the flip-flops of the synchronizers, and the clock gate comes from the kit's
 sequential cell library. The sign-off command builds the same bench from design.json and appends
 ``+period_ns=1.111``.
