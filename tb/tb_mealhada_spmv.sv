@@ -1326,6 +1326,17 @@ module tb_mealhada_spmv;
     run_windows("sizes");
     run_back_to_back("turns", 1'b0);
     chunks_reversed = 1'b0;
+
+    // the 33-row window, whose second group holds one row, with that row in every lane
+    clear_events();
+    for (int rotation = 1; rotation < LANES; rotation++) begin
+      if (rotation != 6) begin
+        lane_rotation = rotation;
+        load_case("sizes");
+        streams_from(4, 5);
+        run_window(4, 1'b1);
+      end
+    end
     lane_rotation = 0;
   endtask
 
