@@ -105,7 +105,8 @@ waits for busy to fall, and checks that window's own STATUS bits and STALLS.
    * - sizes
      - sizes case window by window (WINDOW_ROWS 1, 256, 40, 256, 33, 256), then turns back to back
        (32-row windows, one of them an empty group, and a one-beat x load right after a window of
-       rows of length 8), then both again with chunks reversed and lanes rotated by 6
+       rows of length 8), then both again with chunks reversed and lanes rotated by 6, then the
+       33-row window alone with its second group's one row in each other lane
      - results and TLAST position of every window, STATUS and STALLS per window, under the watchdog,
        N equal to M for turns
      - R2, S1, S4
