@@ -1433,12 +1433,7 @@ module tb_mealhada_spmv;
 
     // other addresses, read and written
     step = "address decode";
-    for (int i = 0; i < 13; i++) begin
-      logic [7:0] address;
-      address = pick_address(i);
-      apb_read(address, value, 1'b1);
-      apb_write(address, 32'hFFFF_FFFF, 1'b1);
-    end
+    refused_accesses();
     expect_register(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after refused writes");
     expect_register(WINDOW_ROWS, 32'h100, 32'hFFFF_FFFF, "WINDOW_ROWS after refused writes");
     expect_register(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after refused writes");
@@ -1460,6 +1455,8 @@ module tb_mealhada_spmv;
     run_window(1, 1'b0);
     check_events(window_errors[0] | window_errors[1], window_stalls[0] + window_stalls[1],
                  "after conflicts windows 0 and 1");
+    refused_accesses();
+    expect_register(STALLS, window_stalls[0] + window_stalls[1], 32'hFFFF_FFFF, "STALLS after refused writes");
     apb_write(STALLS, 32'h1234_5678);
     expect_register(STALLS, 32'h0, 32'hFFFF_FFFF, "STALLS in the access after a write");
     #(1000.0);
@@ -1480,6 +1477,8 @@ module tb_mealhada_spmv;
       run_window(w, 1'b0);
     expect_register(STATUS, FORMAT | OFFSET_RANGE | DUPLICATE | X_FORMAT, EVENTS,
                     "STATUS after the offsets, duplicates and framing cases");
+    refused_accesses();
+    expect_register(STATUS, FORMAT | OFFSET_RANGE | DUPLICATE | X_FORMAT, EVENTS, "STATUS after refused writes");
     apb_write(STATUS, 32'h0);
     expect_register(STATUS, FORMAT | OFFSET_RANGE | DUPLICATE | X_FORMAT, EVENTS, "STATUS after writing 0");
     value = ERRORS;
@@ -1494,6 +1493,15 @@ module tb_mealhada_spmv;
     // RUN toggled and WINDOW_ROWS changed mid-window
     run_toggled("sizes", 1'b0);
     run_toggled("workload", 1'b1);
+  endtask
+
+  // Every refused write carries all ones, so that an alias of a register would show in it.
+  task automatic refused_accesses();
+    logic [31:0] value;
+    for (int i = 0; i < 13; i++) begin
+      apb_read(pick_address(i), value, 1'b1);
+      apb_write(pick_address(i), 32'hFFFF_FFFF, 1'b1);
+    end
   endtask
 
   function automatic logic [7:0] pick_address(int i);
