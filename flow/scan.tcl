@@ -67,21 +67,46 @@ proc port_net {name} {
 }
 
 # Drives an output port from a net, dropping the tie cell that held it low
+# Removes what held a port's net in the RTL: a tie cell, possibly behind buffers, once nothing
+# else reads it. A leftover buffer would otherwise stay on a net under the port's name.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      return
+    }
+    set driver $iterm
+  }
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_driver $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_driver $old_net
   }
   $bterm connect $net
 }
