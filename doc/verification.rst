@@ -197,6 +197,18 @@ one, the exact run printed::
 A missing case file, a case whose duplicate bit was removed from meta word 6, and an unknown run name
 also ended in ``BENCH FAIL``.
 
+Sign-off runs of the bench
+--------------------------
+
+``signoff run signoff/mealhada_spmv.toml --only design,bench`` passed all 16 items with the figures
+above. ``--only mutants`` passed both bars for draws 1, 2 and 3. The draws' survivors were the FP
+adder's trailing-zero counts and the multiplier's ``mul1_exponent == 0`` underflow test in single lanes,
+the buffer release of a draining buffer (one cycle later, visible only with a buffer wait under every
+TREADY high, which no case has), the event crossing's re-arm after a clk reset, the saturation of the
+pending stall count, and clock-gate enables, which change only power. ``--only gatesim`` passed every
+run on the synthesized netlist from three random starts and from all ones, at about 30 s for the
+twelve runs per start. The final netlist did not exist yet, so that half of the check did not run.
+
 What is not covered
 -------------------
 
@@ -211,3 +223,9 @@ What is not covered
 - The bench runs at one clk period and one pclk phase offset. The phases between the clocks change
   only by the slow drift and by the chosen reset and release times.
 - A short x load in the first window after power-on leaves bank words undefined, so no case has one.
+- FP corners are limited to the values of fp_special and the random values of the other cases, which
+  miss some alignment and trailing-zero patterns of the adder and products with a biased exponent of
+  exactly 0 (see the mutant survivors above).
+- Buffer waits happen only in runs with a slow consumer, where no cycle count is checked.
+- Writes to STATUS or STALLS in the cycle in which an event round arrives are not aimed at, so the
+  rule that the arriving event is kept is exercised only by chance.
