@@ -42,15 +42,14 @@ result waits, m_res_tvalid, m_res_tdata and m_res_tlast must not change.
 Every run also checks the following throughout:
 
 - s_x_tready, s_mat_tready and m_res_tvalid are 0 while rst_n has been low for three clk edges, and
-  they and m_res_tdata change only at a rising clk edge.
+  they, m_res_tdata and m_res_tlast change only at a rising clk edge (except in the scan_mode part of
+  reset_clk, where the reset itself may change them).
 - s_apb_pready is 0 while presetn has been low for three pclk edges, and 1 in every access cycle once
   presetn has been high for four edges (no wait states).
 - Refused accesses answer PSLVERR and reads of them return 0, and accepted ones answer without PSLVERR.
-- STATUS busy reads 1 in the access that follows a RUN write, and in every read from 100 ns after the
-  first x beat to the last result. After the last result busy must fall within 3 us, and then the
-  stream ports must stay idle for 300 ns or more.
 - When a case is finished every x and matrix beat has been taken, no beat more, and every result has
-  arrived.
+  arrived. Busy must then fall within 3 us, after which the stream ports must stay idle for 300 ns or
+  more.
 
 A run stops with ``BENCH FAIL`` when no stream handshake happens for 5,000 clk cycles while one is
 awaited, when PREADY stays 0 for 100 pclk cycles, after 20 failed checks, or at 2 ms of simulated time.
@@ -63,7 +62,9 @@ clears RUN once the last window's x load has begun, which changes none of the ca
 checks the case's STATUS bits and STALLS exactly. Where the case and the run allow it, the cycle count
 N (from the first x handshake to the last result handshake, both included) must equal the model's M.
 A window-by-window case writes WINDOW_ROWS and RUN for each window, clears RUN as the load begins,
-waits for busy to fall, and checks that window's own STATUS bits and STALLS.
+waits for busy to fall, and checks that window's own STATUS bits and STALLS. In both, STATUS is read
+all the time that the engine works, and busy must read 1 in the access that follows the RUN write and
+in every read from 100 ns after the first x beat to the last result.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,9 @@ one, the exact run printed::
    BENCH FAIL
 
 A missing case file, a case whose duplicate bit was removed from meta word 6, and an unknown run name
-also ended in ``BENCH FAIL``.
+also ended in ``BENCH FAIL``. So did reset_clk on two scratch copies of the RTL under build/bench/mut,
+one with the reset synchronizer's scan bypass removed (PREADY and s_x_tready stayed 1 after their
+resets fell) and one with the bypassed reset stuck asserted (PREADY stayed 0).
 
 Sign-off runs of the bench
 --------------------------
