@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each flow run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 35 ps setup uncertainty; before the clock tree they use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 7505649 (RTL of about 17:05)
+     - placement
+     - -270.2
+     - -12,519
+     - +13.3
+     - not routed
+     - not run
+     - 11,778
+     - 01_place_ripple_adders.rst
+   * - 02
+     - 1b2a64f
+     - placement
+     - +27.9
+     - 0
+     - +11.9
+     - not routed
+     - not run
+     - 11,606
+     - 02_place_abc_script.rst
