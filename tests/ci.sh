@@ -47,6 +47,7 @@ step slvt_synth python3 tests/own/slvt_share.py build/flow/synth.v
 # Flow through placement, with the floorplan and scan targets and the early sign-off on the placed database
 step place make place
 step floorplan_check make flow_check
+step place_def make build/flow/place.def
 step slvt_placed python3 tests/own/slvt_share.py build/flow/place.def
 step scan_shift tests/own/scan_shift.sh build/flow/place.odb build/flow/scan_chains.txt
 step signoff_early signoff_step --early build/flow/place.odb --out build/signoff/ci_early
