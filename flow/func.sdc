@@ -61,10 +61,10 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # Scan ports: chains 0 to 6 hold clk flops, chain 7 the pclk flops
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk 0 $clk_scan_in
-set_output_delay -clock clk 0 $clk_scan_out
-set_input_delay -clock pclk 0 [get_ports {scan_in[7]}]
-set_output_delay -clock pclk 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$clk_outside 0 $clk_scan_in
+set_output_delay {*}$clk_outside 0 $clk_scan_out
+set_input_delay {*}$pclk_outside 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_outside 0 [get_ports {scan_out[7]}]
 # Scan ports carry data only in shift mode, which holds them to their budgets, so
 # functional mode only bounds the wires to and from the chain ends.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
