@@ -450,8 +450,65 @@ def turns_case():
     return Case("turns", x_beats, matrix_beats, [window_rows] * 6)
 
 
+def arith_case():
+    """Random FP values in every lane: exponents over the whole range with subnormal inputs, products
+    that underflow and overflow, sums at every alignment distance, and a few infinities and NaNs of
+    both operands."""
+    generator = random.Random(112)
+    bf16_specials = [0x7F80, 0xFF80, 0x7FC0, 0xFF81, 0x7F81, 0x0000, 0x8000, 0x0001, 0x807F]
+    fp32_specials = [0x7F800000, 0xFF800000, 0x7FC00000, 0xFFA00001, 0x00000000, 0x80000000,
+                     0x00000001, 0x807FFFFF, 0x7F7FFFFF, 0x00800000]
+
+    def value():
+        draw = generator.random()
+        if draw < 0.02:
+            return generator.choice(bf16_specials)
+        if draw < 0.25:
+            return generator.getrandbits(16)
+        return random_bf16(generator, 100, 154)
+
+    def entry():
+        draw = generator.random()
+        if draw < 0.02:
+            return generator.choice(fp32_specials)
+        if draw < 0.25:
+            return generator.getrandbits(32)
+        return random_fp32(generator, 90, 164)
+
+    x_beats, matrix_beats = [], []
+    for _ in range(2):
+        entries = [entry() for _ in range(BANKS * BANK_WORDS)]
+        x_beats += x_load_beats(entries)
+        order = sorted_window(generator, 256, lambda: generator.randint(8, 16))
+        rows = [(row, [(value(), offset) for offset in banded_offsets(row, length, position % BANKS)])
+                for position, (row, length) in enumerate(order)]
+        matrix_beats += window_beats(rows, 256)
+    return Case("arith", x_beats, matrix_beats, [256, 256])
+
+
+def buffer_wait_case():
+    """Short x loads make a window wait in WAIT for its buffer, which the previous window's drain
+    still holds, so the cycle in which a drained buffer becomes free shows in the count."""
+    generator = random.Random(113)
+    window_rows = 32
+    x_beats, matrix_beats = [], []
+
+    def window(length):
+        order = sorted_window(generator, window_rows, lambda: length)
+        return window_beats(place_rows(order, banded_offsets, generator), window_rows)
+
+    x_beats += x_load_beats(x_window(generator))
+    matrix_beats += window(1)
+    x_beats += x_load_beats(x_window(generator), 1)
+    matrix_beats += window(0)
+    x_beats += x_load_beats(x_window(generator), 1)
+    matrix_beats += window(64)
+    return Case("buffer_wait", x_beats, matrix_beats, [window_rows] * 3)
+
+
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
-         sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case]
+         sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case,
+         arith_case, buffer_wait_case]
 
 
 # Files
