@@ -1277,6 +1277,7 @@ module tb_mealhada_spmv;
     run_back_to_back("conflicts", 1'b1);
     run_back_to_back("short_rows", 1'b1);
     run_back_to_back("length8", 1'b1);
+    run_back_to_back("buffer_wait", 1'b1);
   endtask
 
   task automatic test_duplicates();
@@ -1295,6 +1296,12 @@ module tb_mealhada_spmv;
 
   // The special values of fp_special and the workload's values pass through every lane.
   task automatic test_special();
+    run_back_to_back("arith", 1'b1);
+    lane_rotation = 3;
+    chunks_reversed = 1'b1;
+    run_back_to_back("arith", 1'b0);
+    lane_rotation = 0;
+    chunks_reversed = 1'b0;
     run_back_to_back("fp_special", 1'b1);
     for (int rotation = 1; rotation < LANES; rotation++) begin
       lane_rotation = rotation;
