@@ -137,8 +137,7 @@ Second review
 -------------
 
 The specification was then read against the requirements and the plan in the same way. Nothing was
-run for this pass. It found six more cases, and each was decided in the specification. A test marked
-planned does not exist yet.
+run for this pass. It found six more cases, and each was decided in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +154,8 @@ planned does not exist yet.
        decoder before that window's MATRIX phase.
      - The input stage counts TLASTs and accepts exactly the window's G groups, so later beats wait at
        the port.
-     - Planned: back-to-back 32-row windows including an empty group, in the bench and in the model's
-       cases.
+     - turns case (32-row windows back to back with an empty window between full ones), run with
+       N equal to M.
    * - S2
      - high
      - A reset of pclk alone changed WINDOW_ROWS while the clk side still saw RUN at 1 and could start
@@ -176,7 +175,8 @@ planned does not exist yet.
      - A short x load could bring the next MATRIX forward while results of the previous window were
        still in the lane FIFOs, so the two windows' results mixed in one buffer.
      - WAIT ends only when every credit of the previous window has returned.
-     - framing, with a one-beat x load after a window of rows of length 8.
+     - turns case, whose fifth window has a one-beat x load right after a window of rows of length 8,
+       run with N equal to M; buffer_wait for the wait on a draining buffer.
    * - S5
      - medium
      - The shortest legal rst_n pulse could pass unseen by the pclk side, and the clk reset event was
