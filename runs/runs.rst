@@ -37,3 +37,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - not run
      - 11,606
      - 02_place_abc_script.rst
+   * - 03
+     - 2ca93a1
+     - placement
+     - +30.9
+     - 0
+     - +13.3
+     - not routed
+     - not run
+     - 11,604
+     - 03_place_scan_out.rst
