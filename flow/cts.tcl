@@ -7,6 +7,14 @@ set block [ord::get_db_block]
 
 # Clock wires on M5 and above
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Scan enable tree
+# scan_en is held by case analysis in both modes, so repair after placement saw no slew on it
+# and left a single net to every scan flop. The case analysis is lifted while it is buffered.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization 70
+set_case_analysis 0 [get_ports scan_en]
 
 # SRAM clock pins off the tree builder's macro tree
 set srams {}
@@ -67,16 +75,22 @@ dict for {sram old_net} $srams {
   puts "SRAM [$sram getName] on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
 }
 
+# Clock and scan enable buffers legalized before timing repair
+detailed_placement
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_constraints
+report_clock_skew
+write_timing_reports cts_tree
 
-# Timing repair
+# Timing repair at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70
 detailed_placement
+optimize_mirroring
 check_placement
 global_connect
 check_supplies
