@@ -11,7 +11,9 @@ foreach lib $slow_libs {
 }
 yosys read_liberty -lib $ram_lib
 
-set slang_args [list --top $top]
+# read_slang flattens the design unless it is told to keep the hierarchy, and
+# then elaborates every instance as a module of its own.
+set slang_args [list --top $top --keep-hierarchy]
 foreach dir $::env(RTL_INCLUDES) {
   lappend slang_args -I $dir
 }
@@ -24,10 +26,12 @@ yosys hierarchy -check -top $top
 # Assertions are for simulation only
 yosys chformal -remove
 
-# Generic synthesis
+# Generic synthesis, one module at a time
 # The kit's adder map is left out: the generic carry-lookahead and ABC's own
 # mapping gave faster multipliers and adders than FAx1/HAxp5 chains.
-yosys synth -top $top -flatten -noabc
+# The hierarchy is kept through mapping and flattened at the end, so that every
+# cell name starts with its instance path, which the placement regions match.
+yosys synth -top $top -noabc
 yosys opt_clean -purge
 
 # Flops are named after their output wires, so that equivalence matches them by name
@@ -54,6 +58,11 @@ foreach lib [cell_libs SS {LVT RVT}] {
   lappend abc_args -liberty $lib
 }
 yosys abc {*}$abc_args {*}$dont_use_args -dont_use *SDF* -dont_use TIE*
+yosys opt_clean -purge
+
+# Public cell names before flattening, which prefixes them with the instance path
+yosys rename -enumerate -pattern logic_% t:*
+yosys flatten
 yosys opt_clean -purge
 
 # Constants and feed-throughs
