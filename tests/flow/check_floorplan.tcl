@@ -93,6 +93,36 @@ foreach inst $buffers {
 }
 result result_buffers $east_ok "result buffers R0 against the east core edge"
 
+# Lanes: each lane's flops in the column under its bank, below the bank row
+set row_x0 [[[dict get $banks 0] getBBox] xMin]
+set row_x1 [[[dict get $banks 7] getBBox] xMax]
+set row_y0 [[[dict get $banks 0] getBBox] yMin]
+set pitch [expr {double($row_x1 - $row_x0) / 8}]
+set lane_flops {}
+set lane_inside {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {^g_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> index]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x0 [expr {$row_x0 + $index * $pitch}]
+  dict incr lane_flops $index
+  if {$x >= $x0 && $x < $x0 + $pitch && [$box yMax] <= $row_y0} {
+    dict incr lane_inside $index
+  }
+}
+set lanes_ok [expr {[dict size $lane_flops] == 8}]
+set detail {}
+foreach index [lsort -integer [dict keys $lane_flops]] {
+  set inside [expr {[dict exists $lane_inside $index] ? [dict get $lane_inside $index] : 0}]
+  set share [expr {100.0 * $inside / [dict get $lane_flops $index]}]
+  if {$share < 90.0} {
+    set lanes_ok 0
+  }
+  lappend detail [format "lane %d %.0f%%" $index $share]
+}
+result lane_columns $lanes_ok "flops under their own bank (at least 90%): [join $detail {, }]"
+
 # Keep-outs: no standard cell within 1 um of an SRAM
 set halo [expr {[$block getDbUnitsPerMicron]}]
 set intruders 0
