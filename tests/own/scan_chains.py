@@ -6,7 +6,7 @@ import sys
 
 CHAINS = 8
 CLOCKS = ["clk"] * 7 + ["pclk"]
-HEADER = re.compile(r"^chain\s+(\d+)\s+clock\s+(\S+)\s+length\s+(\d+)\s+inversions\s+([01])\s*$")
+HEADER = re.compile(r"^chain\s+(\d+)\s+clock\s+(\S+)\s+length\s+(\d+)\s+parity\s+([01])\s*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 
 
