@@ -409,9 +409,8 @@ started always finishes. It waits for its 256 x beats and its G groups for as lo
 only a reset of clk abandons it.
 
 To stop, software writes RUN 0 and polls STATUS until busy is 0. The current window then finishes,
-no new one starts, and busy falls once the last row of the last window has been read out of its result
-buffer. Note that up to the last few results can still be waiting on m_res at that point if
-m_res_tready is low. After a reset of clk alone, and after power-on, the engine starts only when it has
+no new one starts, and busy falls once the last result of the last window has been accepted on m_res,
+however long m_res_tready stays low. After a reset of clk alone, and after power-on, the engine starts only when it has
 seen RUN at 0 and then 1. Writing RUN 0 then 1 is therefore the way to restart after a clk reset.
 
 Register port
@@ -455,9 +454,9 @@ its banks, less one. Holds for result credits are not counted. STALLS saturates 
 cleared by any write to it.
 
 busy is the active level of the last round, or 1 after a CTRL write until a round that began after
-the write has arrived. The engine is active from the start of a window until the last row of its last
-window has been read from the result buffer. Software that clears RUN and then sees busy at 0 knows
-that the engine is idle and that no result is left in a buffer.
+the write has arrived. The engine is active from the start of a window until the last result of its
+last window has been accepted on m_res. Software that clears RUN and then sees busy at 0 knows that the
+engine is idle and that every result has been delivered.
 
 Throughput and cycle count
 --------------------------

@@ -201,8 +201,9 @@ then FULL once its MATRIX has ended and every credit has returned (the lanes and
 its window), then DRAINING, then FREE again once its last row has been read. MATRIX of a window starts
 only when its buffer is FREE, so a slow result consumer stalls whole windows and never corrupts one.
 
-The engine is active from the start of LOAD until the last result of its last window has been read
-from the buffer: in any phase but IDLE, or while a buffer is not FREE.
+The engine is active from the start of LOAD until the last result of its last window has been
+accepted on m_res: in any phase but IDLE, while a buffer is not FREE, or while a result read from a
+buffer waits in the drain's output registers.
 
 Cycle rule
 ----------
@@ -296,7 +297,7 @@ clk domain. Rounds run back to back, and one takes about five pclk cycles.
 STATUS busy is the active level of the last round, or a CTRL write whose round has not come yet: it
 shows from a RUN write until a round that began after the write has arrived, and stays while the engine
 is active. Software that clears RUN and waits for busy to fall therefore knows that the last window's
-results have all been read out of the buffers.
+results have all been delivered on the result stream.
 
 Resets and modes
 ----------------

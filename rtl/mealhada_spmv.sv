@@ -74,6 +74,7 @@ module mealhada_spmv #(
   logic       drain_buffer;
   logic [8:0] drain_rows;
   logic       drain_idle;
+  logic       results_pending;
   logic       engine_active;
 
   // matrix input
@@ -258,6 +259,7 @@ module mealhada_spmv #(
     .drain_buffer(drain_buffer),
     .drain_rows(drain_rows),
     .drain_idle(drain_idle),
+    .results_pending(results_pending),
     .m_res_tdata(m_res_tdata),
     .m_res_tvalid(m_res_tvalid),
     .m_res_tlast(m_res_tlast),
@@ -286,6 +288,7 @@ module mealhada_spmv #(
     .drain_buffer(drain_buffer),
     .drain_rows(drain_rows),
     .drain_idle(drain_idle),
+    .results_pending(results_pending),
     .engine_active(engine_active)
   );
 

@@ -23,6 +23,7 @@ module spmv_ctrl (
   output logic       drain_buffer,
   output logic [8:0] drain_rows,
   input  logic       drain_idle,
+  input  logic       results_pending,
   output logic       engine_active
 );
 
@@ -198,7 +199,7 @@ module spmv_ctrl (
     end
   end
 
-  assign engine_active = phase != PHASE_IDLE || buffer_free != 2'b11;
+  assign engine_active = phase != PHASE_IDLE || buffer_free != 2'b11 || results_pending;
 
   one_filling : assert property (@(posedge clk) disable iff (rst)
     !(buffer_state[0] == BUFFER_FILLING && buffer_state[1] == BUFFER_FILLING));

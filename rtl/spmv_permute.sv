@@ -18,6 +18,7 @@ module spmv_permute #(
   input  logic                   drain_buffer,
   input  logic [8:0]             drain_rows,
   output logic                   drain_idle,
+  output logic                   results_pending,
   output logic [31:0]            m_res_tdata,
   output logic                   m_res_tvalid,
   output logic                   m_res_tlast,
@@ -247,6 +248,9 @@ module spmv_permute #(
   end
 
   assign m_res_tvalid = output_valid && !rst;
+
+  // Results read from a buffer but not yet taken by the consumer keep the engine active
+  assign results_pending = data_valid || skid_valid || output_valid;
 
   // A buffer is never written and read in one cycle: writes go to the filling buffer, reads to a full one.
   port_conflict : assert property (@(posedge clk) disable iff (rst) (buffer_write & buffer_read) == '0);
