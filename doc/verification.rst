@@ -115,9 +115,9 @@ in every read from 100 ns after the first x beat to the last result.
      - R2, S1, S4
    * - slow
      - conflicts, short_rows and workload with m_res_tready high 40%, 60% and 20% of cycles
-       (``+seed=3``)
-     - results, m_res stable while waiting, STATUS, STALLS
-     - slow consumer
+       (``+seed=3``), and in conflicts m_res_tready held low for 1 us before the last result
+     - results, m_res stable while waiting, STATUS, STALLS, busy 1 until the last result is accepted
+     - slow consumer, S3
    * - gaps
      - conflicts, short_rows and random with 30% TVALID gaps on s_x and s_mat, then workload with
        gaps and m_res_tready at 50% (``+seed=5``)
@@ -130,7 +130,7 @@ in every read from 100 ns after the first x beat to the last result.
      - PSLVERR cases and no register change, W1C bit by bit in the next access and 1 us later, STALLS
        accumulating across rounds and cleared by any write, refused WINDOW_ROWS while RUN is 1, every
        toggled window exact, new size from the next window, workload still N equal to M
-     - R2, R4, R5, S3
+     - R2, R4, R5
    * - reset_clk
      - rst_n pulsed for 60 ns in short_rows while the lane FIFOs hold results, then for 40 ns while a
        workload window drains and again in the next window's matrix, then five 40 ns pulses at
@@ -198,7 +198,9 @@ one, the exact run printed::
    BENCH FAIL
 
 A missing case file, a case whose duplicate bit was removed from meta word 6, and an unknown run name
-also ended in ``BENCH FAIL``. So did reset_clk on two scratch copies of the RTL under build/bench/mut,
+also ended in ``BENCH FAIL``. The slow run failed on the RTL from before busy was held until the last result is accepted (STATUS
+busy read 0 during the 1 us hold). So did reset_clk on two scratch copies of the RTL under
+build/bench/mut,
 one with the reset synchronizer's scan bypass removed (PREADY and s_x_tready stayed 1 after their
 resets fell) and one with the bypassed reset stuck asserted (PREADY stayed 0).
 

@@ -159,6 +159,8 @@ module tb_mealhada_spmv;
   int res_ptr = 0;
   int res_stop = 0;
   int res_ready_percent = 100;
+  int res_hold_at = -1;
+  int res_hold_cycles = 0;
   bit res_pending = 1'b0;
   logic [31:0] res_pending_data = '0;
   logic res_pending_last = 1'b0;
@@ -309,7 +311,12 @@ module tb_mealhada_spmv;
       s_mat_tlast = next_random() > 32'h8000_0000;
     end
 
-    m_res_tready = chance(res_ready_percent);
+    if (res_ptr == res_hold_at && res_hold_cycles > 0) begin
+      m_res_tready = 1'b0;
+      res_hold_cycles--;
+    end else begin
+      m_res_tready = chance(res_ready_percent);
+    end
   endtask
 
   task automatic sample_streams();
@@ -1348,8 +1355,14 @@ module tb_mealhada_spmv;
   endtask
 
   task automatic test_slow();
+    // m_res_tready held low for 1 us before the last result: busy must stay 1 all that time
     res_ready_percent = 40;
+    res_hold_at = 127;
+    res_hold_cycles = 900;
     run_back_to_back("conflicts", 1'b0);
+    if (res_hold_cycles != 0)
+      fail("the consumer hold before the last result did not happen");
+    res_hold_at = -1;
     res_ready_percent = 60;
     run_back_to_back("short_rows", 1'b0);
     res_ready_percent = 20;
