@@ -198,11 +198,11 @@ one, the exact run printed::
    BENCH FAIL
 
 A missing case file, a case whose duplicate bit was removed from meta word 6, and an unknown run name
-also ended in ``BENCH FAIL``. The slow run failed on the RTL from before busy was held until the last result is accepted (STATUS
-busy read 0 during the 1 us hold). So did reset_clk on two scratch copies of the RTL under
-build/bench/mut,
-one with the reset synchronizer's scan bypass removed (PREADY and s_x_tready stayed 1 after their
-resets fell) and one with the bypassed reset stuck asserted (PREADY stayed 0).
+also ended in ``BENCH FAIL``. The slow run failed on the RTL from before busy was held until the last
+result is accepted (STATUS busy read 0 during the 1 us hold). So did reset_clk on two scratch copies
+of the RTL under build/bench/mut, one with the reset synchronizer's scan bypass removed (PREADY and
+s_x_tready stayed 1 after their resets fell) and one with the bypassed reset stuck asserted (PREADY
+stayed 0).
 
 Sign-off runs of the bench
 --------------------------
