@@ -22,7 +22,7 @@ testbench unless the table says otherwise.
      - The credit is checked as a slot moves from DEC to ISS, counting the slot already in ISS. ISS
        then waits on bank conflicts alone.
      - Assertion in spmv_gather that a conflict-free slot loads its lane operand registers within 5
-       cycles of entering ISS, on the short_rows and peak runs.
+       cycles of entering ISS, on the exact run (short_rows case) and the peak run.
    * - R2
      - high
      - WINDOW_ROWS of 40 with rows 32 to 39 empty. The second group is four header beats with no slot,
@@ -67,7 +67,8 @@ testbench unless the table says otherwise.
        and no start or end of the count.
      - N runs from the first accepted x beat to the last result beat with every TVALID and TREADY
        high. The specification gives the full cycle rule and the model follows it.
-     - workload (N and M printed), and conflicts, short_rows, length8 and sizes with N equal to M
+     - workload (N and M printed), and the exact run (conflicts, short_rows, length8, buffer_wait) with
+       N equal to M
        exactly.
    * - R7
      - medium
@@ -76,7 +77,8 @@ testbench unless the table says otherwise.
        peak fell to 7.6 to 7.9 nonzeros per cycle.
      - The FIFO depth is derived from the credit loop, which needs 5 entries. The specification sets
        6.
-     - peak, length8, and the lane credit assertion that no credit hold occurs at L = 8.
+     - peak, and the exact run's length8 case, whose cycle count the model gives without a credit hold
+       at L = 8.
    * - R8
      - medium
      - The core was sized at 46% of the final 48,000 cells, which include about 9,500 buffers that do
@@ -110,7 +112,7 @@ testbench unless the table says otherwise.
        after the last slot left DEC, but the sum reached the FIFO 7 + c cycles later, so a row index
        read at the FIFO belonged to the next group.
      - The row index travels with the last flag from DEC.
-     - random (random row permutations, at least two groups per window).
+     - duplicates run, random case (random row permutations, at least two groups per window).
    * - R12
      - low
      - Two rows of one window with index 9. The value that the drain returned depended on the

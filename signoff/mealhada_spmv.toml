@@ -70,3 +70,9 @@ reason = "WINDOW_ROWS is stable whenever RUN is 1, and spmv_ctrl samples it only
 scheme = "qualified"
 from = ["u_cdc.payload_*"]
 reason = "the payload loads only when the clk side answers and holds while ack is high; pclk takes it when the acknowledge synchronizer shows ack"
+
+# Power on the workload run's activity, from the first x beat to the last result
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
