@@ -1,4 +1,4 @@
-# Physical flow: make synth, floorplan, pdn, place, cts, route, final
+# Physical flow: make synth, floorplan, pdn, place, cts, global_route, route, final, gds, views
 
 FLOW_DIR ?= build/flow
 THREADS ?= 8
@@ -33,7 +33,7 @@ $(FLOW_HASH)/synth.vars: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE flow_libs synth floorplan pdn place cts route final gds flow_check clean_flow
+.PHONY: FORCE flow_libs synth floorplan pdn place cts global_route route final gds netlist lef spef lib sdc views flow_check clean_flow
 
 # Liberty copies, unzipped for ABC
 FLOW_LIB_STAMP = $(FLOW_DIR)/lib/.copied
@@ -67,14 +67,57 @@ endef
 $(eval $(call openroad_stage,floorplan,$(FLOW_DIR)/synth.v,flow/scan.tcl))
 $(eval $(call openroad_stage,pdn,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl))
-$(eval $(call openroad_stage,cts,$(FLOW_DIR)/place.odb,))
-$(eval $(call openroad_stage,route,$(FLOW_DIR)/cts.odb,))
+
+# The tree and functional repair, then hold repair in shift mode in a session of its own
+$(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/place.odb)
+	@mkdir -p $(FLOW_LOG)
+	$(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/cts.log flow/cts.tcl
+	@cat $(FLOW_LOG)/$(notdir $@).time
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/cts_shift.time $(OPENROAD) -log $(FLOW_LOG)/cts_shift.log flow/cts_shift.tcl
+	@cat $(FLOW_LOG)/cts_shift.time
+cts: $(FLOW_DIR)/cts.odb
+$(eval $(call openroad_stage,global_route,$(FLOW_DIR)/cts.odb,))
+$(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,))
 $(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,))
 
 # GDS from the final DEF with the platform's layer map
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
-	klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ -r flow/gds.py > $(FLOW_LOG)/gds.log
+	$(RUN_TIMED) klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ -r flow/gds.py > $(FLOW_LOG)/gds.log
+	@cat $(FLOW_LOG)/$(notdir $@).time
 gds: $(FLOW_DIR)/final.gds
+
+# Hand-off views, each from the final database in a session of its own
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow typical fast
+RUN_VIEW = $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/$(notdir $@).log flow/views.tcl
+
+$(VIEWS_DIR)/mealhada_spmv.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/mealhada_spmv.v: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW=netlist $(RUN_VIEW)
+$(VIEWS_DIR)/mealhada_spmv.lef: $(FLOW_DIR)/final.odb flow/views.tcl
+	VIEW=lef $(RUN_VIEW)
+$(VIEWS_DIR)/mealhada_spmv.spef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SDC)
+	VIEW=spef $(RUN_VIEW)
+
+# The timing model's SDC leaves out the driving cell, which would be counted into every arc
+$(VIEWS_DIR)/mealhada_spmv_model.sdc: flow/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_DIR)/mealhada_spmv_%.lib: $(VIEWS_DIR)/mealhada_spmv.spef $(VIEWS_DIR)/mealhada_spmv_model.sdc flow/views.tcl
+	VIEW=liberty CORNER=$* $(RUN_VIEW)
+
+$(VIEWS_DIR)/%.sdc: flow/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+netlist: $(VIEWS_DIR)/mealhada_spmv.v
+lef: $(VIEWS_DIR)/mealhada_spmv.lef
+spef: $(VIEWS_DIR)/mealhada_spmv.spef
+lib: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mealhada_spmv_$(corner).lib)
+sdc: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+views: $(VIEWS_DIR)/mealhada_spmv.gds netlist lef spef lib sdc
 
 # Floorplan and scan targets on the placed design
 flow_check: $(FLOW_DIR)/place.odb

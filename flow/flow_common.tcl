@@ -40,9 +40,11 @@ proc read_physical_views {} {
   read_lef $::ram_lef
 }
 
-# Parasitics estimates; M8 and M9 get the extraction rules' resistance
+# Parasitics estimates; M8 and M9 get the extraction rules' resistance. The platform
+# estimates clock wires at 51 ohm/um, but the tree is routed on M5 and above.
 proc set_parasitics_model {} {
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
@@ -56,9 +58,9 @@ proc ::sta::sta_warn {args} {
   ::sta::sta_warn_unchecked {*}$args
 }
 
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   set ::sdc_warnings {}
-  read_sdc flow/func.sdc
+  read_sdc flow/$mode.sdc
   if {[llength $::sdc_warnings]} {
     flow_error "the SDC raised [llength $::sdc_warnings] warnings: [join $::sdc_warnings {; }]"
   }
@@ -75,7 +77,7 @@ proc apply_dont_use {} {
 
 # Reads a checkpoint of an earlier stage with its timing views. Once the clock tree
 # is built, the SDC measures the port budgets from the tree's mean arrival.
-proc open_stage {stage corners {clock_tree_built 0}} {
+proc open_stage {stage corners {clock_tree_built 0} {mode func}} {
   set ::clock_tree_built $clock_tree_built
   read_timing_views $corners
   read_db $::flow_dir/$stage.odb
@@ -84,7 +86,7 @@ proc open_stage {stage corners {clock_tree_built 0}} {
   if {$clock_tree_built} {
     estimate_parasitics -placement
   }
-  read_constraints
+  read_constraints $mode
 }
 
 proc save_stage {stage} {
