@@ -18,7 +18,8 @@ global_connect
 check_supplies
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter 64 \
   -output_drc $flow_dir/reports/route.drc.rpt -drc_report_iter_step 8 -verbose 1
 puts "Route: [detailed_route_num_drvs] violations"
 
