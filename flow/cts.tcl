@@ -4,9 +4,6 @@ source flow/flow_common.tcl
 source flow/scan.tcl
 open_stage place {slow fast}
 set block [ord::get_db_block]
-
-# Clock wires on M5 and above
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Scan enable tree
@@ -29,8 +26,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag \
   -buf_list [list BUFx4_ASAP7_75t_$primary_tag BUFx6f_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Each SRAM joins the leaf net of the nearest ungated register, so that it is clocked
-# with the registers that talk to it.
+# Each SRAM gets a copy of the leaf buffer of the nearest ungated register, fed from the
+# same net and placed at the SRAM's clock pin, so that it is clocked with the registers
+# that talk to it. The clock pin takes 25 fF: hung on the leaf net itself, it took the
+# leaf's slew to 77 ps and its own to 92 ps at TT, and from the leaf buffer's place to 81.
 proc ungated {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -57,6 +56,7 @@ foreach inst [$block getInsts] {
     lappend leaves [list {*}[$inst getLocation] $net]
   }
 }
+set sram_index 0
 dict for {sram old_net} $srams {
   set pin_box [[$sram findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -71,8 +71,28 @@ dict for {sram old_net} $srams {
       set best_distance $distance
     }
   }
-  [$sram findITerm clk] connect $best
-  puts "SRAM [$sram getName] on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set sram_box [$sram getBBox]
+  set gap [to_dbu 1.5]
+  if {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x} {
+    set buffer_x [expr {[$sram_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$sram_box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  puts "SRAM [$sram getName] from [$leaf_buffer getName]'s input, nearest register [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  incr sram_index
 }
 
 # Clock and scan enable buffers legalized before timing repair
