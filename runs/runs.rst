@@ -47,3 +47,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - not run
      - 11,604
      - 03_place_scan_out.rst
+   * - 04
+     - c41d1fb
+     - clock tree
+     - +16.0
+     - 0
+     - +7.1
+     - 0 (global route)
+     - not run
+     - 11,797 at placement
+     - 04_place_regions.rst
