@@ -2,12 +2,14 @@
 """Write the testbench cases into tests/cases from fixed seeds."""
 
 import argparse
+import itertools
 import pathlib
 import random
 import struct
 import sys
 from dataclasses import dataclass
 
+from spmv_fp import fadd
 from spmv_model import BANK_WORDS, BANKS, ROWS_PER_GROUP, Beat, evaluate_case
 from spmv_stream import window_beats, window_groups, x_load_beats
 
@@ -486,6 +488,87 @@ def arith_case():
     return Case("arith", x_beats, matrix_beats, [256, 256])
 
 
+def sticky_pairs():
+    """Operand pairs (first, second) for the adder's sticky bit. For every position k of the lowest
+    set bit of the smaller significand, and with either operand the smaller, two pairs: one shifted by
+    k + 4 places, so that only bit k falls below the three guard bits, and one shifted by at most
+    k + 2 places, so that none does. Each pair is the first candidate whose sum changes when bit k is
+    dropped, or when a bit is added just below the guard bits, so that a wrong count of trailing zeros
+    in either direction shows in the result. Some counts have no such pair, since the wrong count
+    changes no sum."""
+
+    def first_pair(shift, changed, small_first):
+        for big_significand, pattern, opposite in itertools.product(
+                (0x800000, 0xFFFFFF, 0x800001, 0xC00000), range(16), (False, True)):
+            small = (1 << 23) | (1 << k)
+            for bit in range(4):
+                if k + 1 + bit < 23 and (pattern >> bit) & 1:
+                    small |= 1 << (k + 1 + bit)
+            big = (127 << 23) | (big_significand & 0x7FFFFF)
+            small_word = (int(opposite) << 31) | ((127 - shift) << 23) | (small & 0x7FFFFF)
+            altered = (int(opposite) << 31) | ((127 - shift) << 23) | (changed(small) & 0x7FFFFF)
+            if fadd(big, small_word) != fadd(big, altered):
+                return (small_word, big) if small_first else (big, small_word)
+        return None
+
+    pairs = []
+    for k in range(24):
+        for small_first in (False, True):
+            pair = first_pair(k + 4, lambda small: small & ~(1 << k), small_first) if k + 4 <= 26 else None
+            if pair:
+                pairs.append(pair)
+            for shift in range(k + 2, 3, -1):
+                pair = first_pair(shift, lambda small: small | (1 << (shift - 4)), small_first)
+                if pair:
+                    pairs.append(pair)
+                    break
+    return pairs
+
+
+def fp_directed_case():
+    """Directed FP patterns, each row repeated in all eight lanes: the adder's sticky pairs, BF16
+    infinities times finite entries, products whose exponent sum is at or past the overflow and
+    underflow limits, and products at the -126 boundary."""
+    generator = random.Random(114)
+    rows_per_window = 256
+    product_rows = [
+        [(0x7F80, fp32(1.0))],
+        [(0xFF80, fp32(2.0))],
+        [(0x7F80, fp32(-5.0))],
+        [(0x7180, 0x71800000)],
+        [(0xE000, 0x60400000)],
+        [(0x5F80, 0x60000000)],
+        [(0x5FC0, 0xE0000000)],
+        [(0x1F80, 0x1FC00000)],
+        [(0x9F80, 0x1F800000)],
+        [(0x0080, 0x00800000)],
+        [(0x3F00, 0x00C00000)],
+        [(0x3F00, 0x00FFFFFF)],
+        [(0x3F06, 0x00F4898D)],
+        [(0x3F06, 0x00F4898C)],
+        [(0x1FC0, 0x1FC00000), (BF16_ONE, fp32(3.0))],
+        [(0x4000, 0x00400000), (BF16_ONE, fp32(1.0))],
+    ]
+    patterns = [[(BF16_ONE, first), (BF16_ONE, second)] for first, second in sticky_pairs()] + product_rows
+    per_window = rows_per_window // BANKS
+
+    x_beats, matrix_beats, sizes = [], [], []
+    for start in range(0, len(patterns), per_window):
+        entries = x_window(generator)
+        rows = []
+        for pattern in patterns[start:start + per_window]:
+            nonzeros = []
+            for value, entry in pattern:
+                offset = 2 * (len(rows) // BANKS) + len(nonzeros)
+                entries[offset] = entry
+                nonzeros.append((value, offset))
+            rows += [(len(rows) + lane, nonzeros) for lane in range(BANKS)]
+        x_beats += x_load_beats(entries)
+        matrix_beats += window_beats(rows, rows_per_window)
+        sizes.append(rows_per_window)
+    return Case("fp_directed", x_beats, matrix_beats, sizes)
+
+
 def buffer_wait_case():
     """Short x loads make a window wait in WAIT for its buffer, which the previous window's drain
     still holds, so the cycle in which a drained buffer becomes free shows in the count."""
@@ -497,18 +580,20 @@ def buffer_wait_case():
         order = sorted_window(generator, window_rows, lambda: length)
         return window_beats(place_rows(order, banded_offsets, generator), window_rows)
 
-    x_beats += x_load_beats(x_window(generator))
-    matrix_beats += window(1)
-    x_beats += x_load_beats(x_window(generator), 1)
-    matrix_beats += window(0)
-    x_beats += x_load_beats(x_window(generator), 1)
-    matrix_beats += window(64)
-    return Case("buffer_wait", x_beats, matrix_beats, [window_rows] * 3)
+    # the third window waits for buffer 0 and the sixth for buffer 1
+    for _ in range(2):
+        x_beats += x_load_beats(x_window(generator))
+        matrix_beats += window(1)
+        x_beats += x_load_beats(x_window(generator), 1)
+        matrix_beats += window(0)
+        x_beats += x_load_beats(x_window(generator), 1)
+        matrix_beats += window(64)
+    return Case("buffer_wait", x_beats, matrix_beats, [window_rows] * 6)
 
 
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
          sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case,
-         arith_case, buffer_wait_case]
+         arith_case, buffer_wait_case, fp_directed_case]
 
 
 # Files
