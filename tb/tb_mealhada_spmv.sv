@@ -1301,8 +1301,10 @@ module tb_mealhada_spmv;
     lane_rotation = 0;
   endtask
 
-  // The special values of fp_special and the workload's values pass through every lane.
+  // The special values of fp_special and the workload's values pass through every lane. fp_directed
+  // repeats each of its rows in all eight lanes itself, so it runs once.
   task automatic test_special();
+    run_back_to_back("fp_directed", 1'b1);
     run_back_to_back("arith", 1'b1);
     lane_rotation = 3;
     chunks_reversed = 1'b1;

@@ -30,8 +30,11 @@ if [ $# -gt 0 ]; then
     done
 fi
 
-# RTL files in the order design.json gives them
+# RTL files in the order design.json gives them, from BENCH_RTL instead of rtl/ when it is set
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -n "${BENCH_RTL:-}" ]; then
+    rtl=("${rtl[@]/#rtl\//$BENCH_RTL/}")
+fi
 
 # The kit's primitive flip-flops pass data through two stages in one edge under Verilator, so the
 # flip-flops come from dff.v, and the library files (-v) supply only the clock gate.
