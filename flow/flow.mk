@@ -55,9 +55,10 @@ $(FLOW_DIR)/synth.v: $(call flow_hash,flow/synth.tcl flow/platform.tcl $(RTL_FIL
 	@cat $(FLOW_LOG)/$(notdir $@).time
 synth: $(FLOW_DIR)/synth.v
 
-# OpenROAD stages: each reads the checkpoint before it and writes its own
+# OpenROAD stages: each reads the checkpoint before it and writes its own. The databases hold no
+# constraints, so floorplan and pdn don't depend on the SDC.
 define openroad_stage
-$(FLOW_DIR)/$(1).odb: $(call flow_hash,flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(3) $(2))
+$(FLOW_DIR)/$(1).odb: $(call flow_hash,flow/$(1).tcl $(FLOW_COMMON) $(3) $(2))
 	@mkdir -p $(FLOW_LOG)
 	$$(RUN_TIMED) $$(OPENROAD) -log $(FLOW_LOG)/$(1).log flow/$(1).tcl
 	@cat $$(FLOW_LOG)/$$(notdir $$@).time
@@ -66,7 +67,7 @@ endef
 
 $(eval $(call openroad_stage,floorplan,$(FLOW_DIR)/synth.v,flow/scan.tcl))
 $(eval $(call openroad_stage,pdn,$(FLOW_DIR)/floorplan.odb,))
-$(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl))
+$(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl $(FLOW_SDC)))
 
 # The tree and functional repair, then hold repair in shift mode in a session of its own
 $(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/place.odb)
@@ -76,9 +77,9 @@ $(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.
 	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/cts_shift.time $(OPENROAD) -log $(FLOW_LOG)/cts_shift.log flow/cts_shift.tcl
 	@cat $(FLOW_LOG)/cts_shift.time
 cts: $(FLOW_DIR)/cts.odb
-$(eval $(call openroad_stage,global_route,$(FLOW_DIR)/cts.odb,))
-$(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,))
-$(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,))
+$(eval $(call openroad_stage,global_route,$(FLOW_DIR)/cts.odb,$(FLOW_SDC)))
+$(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
+$(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,$(FLOW_SDC)))
 
 # GDS from the final DEF with the platform's layer map
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
