@@ -6,7 +6,7 @@ include flow/flow.mk
 
 SIGNOFF = signoff run signoff/mealhada_spmv.toml
 
-.PHONY: ci model cases units bench function early picture
+.PHONY: ci model cases units bench function early picture signoff
 
 # The CI checks, which the README names as the test command
 ci:
@@ -40,3 +40,8 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
 	ODB=$< DEF=$@ $(OPENROAD) flow/def.tcl > /dev/null
 picture: $(FLOW_DIR)/place.def
 	python3 flow/placement_map.py $< runs/placement.png 600
+
+# The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
+# and the project's own checks on the same build
+signoff: views
+	tests/signoff.sh $(FLOW_DIR)

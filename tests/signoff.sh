@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# make signoff: the signoff command on the routed block, then the project's own checks on the same
+# build. Usage: tests/signoff.sh [FLOW_DIR]; extra signoff options in SIGNOFF_ARGS (for example --record).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow_dir=${1:-build/flow}
+log_dir=build/signoff_checks
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED, last lines of $log_dir/$name.log:"
+        tail -n 20 "$log_dir/$name.log"
+    fi
+}
+
+# The verdict must be SIGNOFF PASS: OPEN leaves items on the pending list
+signoff_verdict() {
+    # shellcheck disable=SC2086
+    signoff run signoff/mealhada_spmv.toml -j 8 -D flow="$flow_dir" ${SIGNOFF_ARGS:-}
+    local status=$?
+    [ "$status" -eq 0 ] || return "$status"
+    tail -n 1 build/signoff/mealhada_spmv/report.txt 2>/dev/null | grep -q "SIGNOFF PASS" && return 0
+    python3 -c 'import json,sys; sys.exit(0 if json.load(open("build/signoff/mealhada_spmv/report.json"))["verdict"] == "PASS" else 1)'
+}
+
+step signoff signoff_verdict
+step floorplan env FLOW_DIR="$flow_dir" PLACED_DB="$flow_dir/final.odb" \
+    openroad -no_init -no_splash -exit tests/flow/check_floorplan.tcl
+step scan_shift tests/own/scan_shift.sh "$flow_dir/final.odb" "$flow_dir/scan_chains.txt"
+step four_state tests/own/four_state.sh "$flow_dir/views/mealhada_spmv.v"
+step slvt_share python3 tests/own/slvt_share.py "$flow_dir/final.def"
+
+echo "signoff: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+    echo "signoff: not signed off; failed: ${failures[*]}"
+    exit 1
+fi
