@@ -31,7 +31,6 @@ signoff_verdict() {
     signoff run signoff/mealhada_spmv.toml -j 8 -D flow="$flow_dir" ${SIGNOFF_ARGS:-}
     local status=$?
     [ "$status" -eq 0 ] || return "$status"
-    tail -n 1 build/signoff/mealhada_spmv/report.txt 2>/dev/null | grep -q "SIGNOFF PASS" && return 0
     python3 -c 'import json,sys; sys.exit(0 if json.load(open("build/signoff/mealhada_spmv/report.json"))["verdict"] == "PASS" else 1)'
 }
 
