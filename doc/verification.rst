@@ -84,8 +84,8 @@ in every read from 100 ns after the first x beat to the last result.
      - results, N equal to M, prints ``FIGURE peak_nnz_per_cycle``, which must match meta word 9
      - R1, R7
    * - exact
-     - conflicts, short_rows, length8 and buffer_wait (short x loads that wait for a draining
-       buffer), each back to back
+     - conflicts, short_rows, length8 and buffer_wait (short x loads after which a window waits
+       for a draining buffer, once for buffer 0 and once for buffer 1), each back to back
      - results, STATUS, STALLS, N equal to M for each
      - R1, R6, R7
    * - duplicates
@@ -95,7 +95,8 @@ in every read from 100 ns after the first x beat to the last result.
        the plain cases
      - R11, R12
    * - special
-     - arith (random FP values over the whole range, infinities and NaNs of both operands), also with
+     - fp_directed (directed adder alignments and multiplier range limits, each row in all eight
+       lanes), arith (random FP values over the whole range, infinities and NaNs of both operands), also with
        lanes rotated and chunks reversed, fp_special with lanes rotated by 0 to 7, offsets, then
        workload with lanes rotated by 1 to 7 and chunks reversed on odd rotations, each back to back
      - results bit for bit, offset range bit, STALLS, N equal to M for the plain cases
@@ -175,8 +176,9 @@ Figures
      - peak
 
 The exact runs gave N equal to M for conflicts (963), short_rows (1,289), length8 (845), duplicates
-(555), random (1,632), fp_special (404), arith (1,682), offsets (772), framing (2,860), turns (1,551)
-and buffer_wait (676), and the workload with RUN toggled in every window also took 3,667 cycles.
+(555), random (1,632), fp_special (404), fp_directed (2,061), arith (1,682), offsets (772), framing
+(2,860), turns (1,551) and buffer_wait (1,280), and the workload with RUN toggled in every window also
+took 3,667 cycles.
 
 Running the bench
 -----------------
@@ -185,8 +187,9 @@ Running the bench
 each run's FIGURE lines and last line and a final count of passed and failed runs. Run names given as
 arguments select runs. The build takes about a minute and the twelve runs about 5 s together. The
 kit's dff.v supplies the flip-flops of the synchronizers, and the clock gate comes from the kit's
-sequential cell library. The sign-off command builds the same bench from design.json and appends
-``+period_ns=1.111``.
+sequential cell library. BENCH_BUILD gives another build folder, and BENCH_RTL a folder that
+replaces rtl/ for every RTL file, which is how the scratch mutants below were run. The sign-off
+command builds the same bench from design.json and appends ``+period_ns=1.111``.
 
 The bench was seen to fail on bad input. With a scratch copy of tests/cases under build/bench/bad in
 which bit 4 of result beat 38 of short_rows was inverted and meta word 4 of conflicts was raised by
@@ -208,13 +211,54 @@ Sign-off runs of the bench
 --------------------------
 
 ``signoff run signoff/mealhada_spmv.toml --only design,bench`` passed all 16 items with the figures
-above. ``--only mutants`` passed both bars for draws 1 to 5. The last runs of draws 1 and 2, with arith
-and buffer_wait in the bench, left these survivors: the FP adder's trailing-zero counts and the
-multiplier's ``mul1_exponent == 0`` underflow test in single lanes, the release of a draining buffer 1
-(buffer_wait waits only on buffer 0; a scratch RTL without the term for both buffers gives 677 cycles
-and fails the exact run), the event crossing's re-arm after a clk reset, a register that only a
-reordered round would expose, and clock-gate enables, which change only power. Earlier draws also left
-the saturation of the pending stall count. ``--only gatesim`` passed every
+above. ``--only mutants`` passed both bars for draws 1 to 5 before fp_directed and the second wait of
+buffer_wait were added. The two cases close survivors of those draws. Each of the following was made
+in a scratch RTL under build/mut_tests and run with BENCH_RTL, and each fails the bench. A changed
+trailing-zero constant in either operand's count, bit 3 of the smaller operand's count stuck at 0, a
+BF16 infinity read as NaN, bit 8 of the multiplier's exponent sum stuck at 0 and the sign term of the
+multiplier's underflow test removed all fail the special run on fp_directed. Without the DRAINING
+release of buffer 1 the exact run fails on buffer_wait with 1,281 cycles against 1,280.
+
+Draw 1 then passed both bars with four survivors, against six before. Draw 6 failed the bar over all
+modules (25 of 30, bar 85%) with the same five survivors before and after, none of them in the
+units that these cases aim at. The survivors of both draws, and why each is left, are listed below.
+
+- Equivalent in the adder. The sticky bit is set when the shift exceeds the smaller significand's
+  trailing-zero count plus three. An odd count t read as t - 1 differs only at shift t + 3, where
+  bit t is the last bit kept, so the aligned operand does not change. This covers bit 0 of the
+  count constants at odd positions and bit 0 of ``add1_small_trailing`` stuck at 0. The report of
+  draw 1 does not say which position its lane 4 survivor has. A bit-level copy of the adder in
+  Python, with every count wrong by one bit, found that fp_directed changes the result for every
+  even position, so it is taken to be an odd one.
+  A zero smaller operand (count 24) read with any other count can only add a sticky bit below an
+  eighth of the larger operand's last place, which rounds back to the larger operand. A
+  ``big_extended[26]`` stuck at 1 on the add path (draw 6) differs only when both operands are zeros
+  of one sign, and the flushed sum then has the same sign as the exact zero. ``b[22:0] == 0`` stuck
+  at 1 in ``b_inf`` (draw 6) only marks a NaN as infinite, and the NaN already decides the result.
+- Equivalent in the multiplier. With ``mul1_exponent == 0`` or ``exponent_next == 0`` (draw 1, lane
+  0) stuck at 0 the product leaves with a zero exponent and a nonzero fraction instead of a signed
+  zero. Its only reader is the lane's adder, which reads it as a zero of the same sign, so no result
+  changes. A scratch RTL without the term passed the special run, fp_directed's boundary products
+  included.
+- The crossing's re-arm (``armed``). Inverted, the clk side answers each round one clk cycle later and
+  would also answer a request that it has not seen low. With the specification's 40 ns reset, pclk
+  drops req within three pclk edges of rst_n falling, so the clk side always sees req low before its
+  reset ends. Only a shorter clk reset, outside the specification, could leave a stale request, and
+  no run applies one. The one-cycle shift of each answer is not checked, since the rounds are
+  asynchronous to the bench's reads.
+- Long counts in the crossing. The clk side's stall count restarts at every answer, about every 45 clk
+  cycles, so its saturation, and bit 28 of the payload stuck at 0 (draw 6), need a pclk reset held for
+  0.3 s or more while stalls occur.
+- Not yet answered (outside the arithmetic and buffer control). The payload's duplicate bit loaded
+  outside the answer cycle (draw 1) delivers the bit only when the event falls between an answer and
+  the pclk side's take, so a case with several duplicate events passes by chance. Gather lane 3's
+  operand value loaded without a valid slot (draw 1), x load's ``dropping`` stuck at 0 in the beat
+  logic (draw 6) and m_res_tdata driven from the skid register while not valid (draw 6) have not been
+  analysed. The last one shows only while m_res_tvalid is 0, where the interface leaves the data free
+  and the bench does not check it.
+- Clock-gate enables and test enables change only power.
+
+``--only gatesim`` passed every
 run on the synthesized netlist from three random starts and from all ones, at about 30 s for the
 twelve runs per start. The final netlist did not exist yet, so that half of the check did not run.
 
@@ -232,8 +276,9 @@ What is not covered
 - The bench runs at one clk period and one pclk phase offset. The phases between the clocks change
   only by the slow drift and by the chosen reset and release times.
 - A short x load in the first window after power-on leaves bank words undefined, so no case has one.
-- FP corners are limited to the values of arith, fp_special and the other cases. Whether they reach
-  every alignment and trailing-zero pattern of the adder is judged only by the mutant draws.
+- FP corners are limited to the values of fp_directed, arith, fp_special and the other cases.
+  fp_directed aims at the adder's sticky bit and the multiplier's range limits only. Other alignment
+  and rounding patterns are judged by the mutant draws.
 - Buffer waits under back-pressure are checked for results only; the exact count of a buffer wait
   comes from buffer_wait, with every TREADY high.
 - Writes to STATUS or STALLS in the cycle in which an event round arrives are not aimed at, so the
