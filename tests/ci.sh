@@ -35,8 +35,8 @@ step unit_lane tests/unit/lane/run.sh
 step unit_gather tests/unit/gather/run.sh
 step unit_regs tests/unit/regs/run.sh
 
-# Function: the top bench on the RTL, with mutants
-step signoff_function signoff_step --only lock,design,bench,mutants --out build/signoff/ci_function
+# Function: the top bench on the RTL, with coverage (from RTL freeze on) and mutants
+step signoff_function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Own checks on the RTL and on the synthesized netlist
 step four_state_rtl tests/own/four_state.sh rtl
