@@ -28,5 +28,5 @@ and an aspect ratio of 1.4:1 (flow/floorplan.tcl, build of the frozen RTL):
      - 46.04%
 
 The die is the nearest on the row and track grid to 46%, which is why the aspect ratio is 1.398 and
-not exactly 1.4. Coverage on the frozen RTL was 99.7% of lines and 99.3% of branches (signoff
-function run of commit 1453598, before the freeze change, which added one line).
+not exactly 1.4. Coverage on the frozen RTL is 99.7% of lines and 99.3% of branches (signoff
+coverage run at commit 6f39508).
