@@ -55,3 +55,10 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # The receiving flop may sample either edge of a crossing, so hold has no meaning there.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Resets into the other domain's synchronizer
+# rst_n and presetn also feed a synchronizer in the other clock's domain, for which they are
+# asynchronous. The tester's 4 ns before the edge count into that path too, so its bound is those
+# 4 ns plus the functional crossing's 1,111 ps inside the block.
+set_max_delay 5111 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
+set_max_delay 5111 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
