@@ -57,3 +57,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - not run
      - 11,797 at placement
      - 04_place_regions.rst
+   * - 05
+     - 3fea47f (RTL freeze), flow of c41d1fb to 1c15408
+     - global route (detailed route running)
+     - +7.5
+     - 0
+     - -0.1
+     - 0
+     - not run
+     - 12,484
+     - 06_full_flow.rst

@@ -4,48 +4,61 @@ Mealhada-SPMV is an eight-lane Sliced-ELLPACK sparse matrix-vector engine, one o
 of a sparse-solver accelerator. It takes one slot of eight nonzeros per cycle from a 256-bit
 AXI4-Stream, gathers their x entries from eight SRAM banks through an 8x8 crossbar, multiplies and
 accumulates in eight FP32 lanes, and returns each window's results in row order on a 32-bit stream.
-It is a flat ASAP7 block at 900 MHz with ten fakeram7_256x32 macros. **It is not signed off yet.**
+It is a flat ASAP7 block at 900 MHz with ten fakeram7_256x32 macros. **It is not signed off:** the
+routed block has not yet passed a whole `signoff` run, and the open items are listed below and in
+signoff/pending.
 
-![Placement map, cells coloured by unit (lanes in eight colours, SRAMs black)](runs/placement.png)
+![Placement map, cells coloured by unit: the eight lanes in eight colours under their banks, SRAMs black](runs/placement.png)
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | WNS +30.9 ps, TNS 0 at placement, ideal clocks | run 03, commit 2ca93a1 |
-| Hold at placement | 8 ps uncertainty | +13.3 ps, ideal clocks | run 03 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup +77.3 ps at placement; +7.5 ps at global route with the built tree, SS and FF | run 05 |
+| Hold, 8 ps uncertainty | 0 | -0.1 ps at global route (FF), before detailed routing | run 05 |
 | Peak throughput | 8.0 nonzeros per cycle | 8.000 | bench run peak, commit 1453598 |
 | Workload cycle count against the model | within 2% | 3,667 against 3,667 (ratio 1.000) | bench run workload, commit 1453598 |
-| Gather latency without conflicts | at most 5 cycles | 3 cycles | spmv_gather assertion, tests/unit/gather |
-| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | tests/own/slvt_share.py on run 03 |
-| Outline | 1.4:1 | die 190.512 x 136.080 um (1.400:1) | run 03, tests/flow/check_floorplan.tcl |
-| Starting utilization | 46% | 46.02% | run 03, tests/flow/check_floorplan.tcl |
-| Edges | streams west and east, APB, clocks, scan south | held by tests/flow/check_floorplan.tcl | run 03 |
-| Layers | signals M1 to M7, every third M7 track free, power M8 and M9 | held by tests/flow/check_floorplan.tcl at placement | run 03 |
+| Gather latency without conflicts | at most 5 cycles | 3 cycles | spmv_gather assertion and tests/unit/gather |
+| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | tests/own/slvt_share.py, run 03 |
+| Outline | 1.4:1 | die 191.808 x 137.160 um (1.398:1) | run 05 floorplan |
+| Starting utilization | 46% | 46.04% | run 05 floorplan |
+| Edges, layers, M7 reservation | as planned | held by tests/flow/check_floorplan.tcl | CI, run 05 |
 | Static IR drop | within 3% per rail | not measured yet | |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | signoff function run, commit 1453598 |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7%, 90% | signoff function run |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage, commit 6f39508 |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7%, 90% (default draw) | signoff mutants, commit 1453598 |
 
 ## Status
 
-The RTL, reference model, testbench, constraints and the flow through placement are complete, and
-the design meets timing at placement. The clock tree, routing, GDS and the full sign-off run are the
-open work; until `make signoff` gives SIGNOFF PASS, each miss stands in signoff/pending with its figure.
+The specification, the reference model, the RTL, the testbench, the constraints and the flow are in
+place. The RTL is frozen at commit 3fea47f (runs/05_rtl_freeze.rst): 53,242 synthesized cells, 7,956.5
+um2 of standard cells with scan flops and 3,511.2 um2 of macros, which at 46% give a core of 187.488 x
+132.840 um. Eight lanes are kept, though seven would come nearer the 48,000-cell estimate, because the
+specification's peak goal is 8.0 nonzeros per cycle (runs/00_lane_count.rst).
+
+The bench, coverage and mutant checks pass, and the design meets timing through global routing with
+the built clock tree. Detailed routing, the GDS and the first whole `signoff` run are the open work.
+runs/runs.rst has the table of runs and a record of each.
 
 ## Using the repository
 
-Tools: the machine's `signoff` command (the project's sign-off; it is required), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the ASAP7 kit under
+Tools: the machine's `signoff` command, which is the project's sign-off and is required, Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the ASAP7 kit under
 /opt/orfs/flow/platforms/asap7.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model checks, unit benches, the top bench with mutants, the flow through placement with its checks, and the early sign-off on the placed database (.ci/run calls it) |
+| `make ci` | the test command that .ci/run calls: model checks, unit benches, the top bench with coverage and mutants, the flow through placement with the floorplan and scan checks, and the early sign-off on the placed database |
+| `make signoff` | every stage to GDS and the hand-off views, the `signoff` run on the routed block, and the project's own checks on the same build |
 | `make bench` | the top testbench on the RTL, all twelve runs |
 | `make function` | signoff's function group: bench, coverage and mutants |
-| `make synth floorplan pdn place` | the flow stages, each saving a database under build/flow |
+| `make synth floorplan pdn place cts global_route route final gds` | the flow stages, each saving a database under build/flow |
+| `make views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under build/flow/views |
 | `make cases` | regenerates tests/cases from the reference model |
 
+The project's own checks stand beside `signoff` for what it does not measure: the scan shift
+simulation through every chain, a four-state Icarus run after reset, the SLVT share, and the floorplan
+and scan targets (doc/own_checks.rst, tests/flow/check_floorplan.tcl).
+
 Documents: doc/spec.rst (the specification), doc/interface.rst (ports and registers),
-doc/design_review.rst, doc/verification.rst (the test plan), doc/model.rst, doc/own_checks.rst, and
-runs/ for the run records.
+doc/design_review.rst, doc/verification.rst (the test plan), doc/model.rst, doc/own_checks.rst and
+doc/integration.rst.
