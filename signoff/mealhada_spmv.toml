@@ -39,7 +39,7 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives b
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each asynchronous reset enters its own domain only through a two-flop reset synchronizer"
+reason = "each asynchronous reset enters its own domain through a two-flop reset synchronizer, and the other domain through a two-flop synchronizer that holds its half of the event handshake idle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,19 +57,14 @@ from = ["u_cdc.ack"]
 reason = "event-round acknowledge into pclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["presetn", "rst_n"]
-reason = "each side's view of the other domain's reset, so that it holds its half of the handshake idle"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb.reg_window_rows"]
 reason = "WINDOW_ROWS is stable whenever RUN is 1, and spmv_ctrl samples it only at a window start with the synchronized RUN high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.payload_*"]
-reason = "the payload loads only when the clk side answers and holds while ack is high; pclk takes it when the acknowledge synchronizer shows ack"
+from = ["u_cdc.round_*"]
+reason = "the event payload loads only when the clk side answers and holds while ack is high; the register file takes it when the acknowledge synchronizer shows ack"
 
 # Power on the workload run's activity, from the first x beat to the last result
 [power]
