@@ -47,7 +47,7 @@ clock pin, hold repair in shift mode and the two routing stages. It reached deta
      - running at landing
      -
      -
-     - iteration 0 at 70% with 6,723 violations after 20 minutes, 19 GB
+     - iteration 0: 18,146 violations after 32 minutes, 22.4 GB peak
 
 The shift-mode setup miss came from the resets. In shift mode rst_n and presetn carry the tester's
 4 ns of input delay, and the clk-to-pclk bound of 1,111 ps also covered their paths into the other
@@ -72,6 +72,8 @@ the flow folder pointed at a copy that links final.odb to cts.odb):
      - pass
    * - equiv (synthesized against the clock-tree netlist, scan_en and scan_mode at 0)
      - pass, 6 of 6 items
+   * - rtl (RTL against the clock-tree netlist, scan_en and scan_mode at 0)
+     - pass, 6 of 6 items
    * - crossings
      - pass after the payload entry was renamed to u_cdc.round_* (9 of 9 items)
    * - gatesim (all twelve runs on the synthesized and the clock-tree netlists, random starts)
@@ -79,7 +81,19 @@ the flow folder pointed at a copy that links final.odb to cts.odb):
    * - early sign-off on the placed database (lock, placement, exceptions, constrained, sdc)
      - pass
 
-Detailed routing is the slowest stage. An earlier route of run 03's placement ended iteration 0 with
+Detailed routing is the slowest stage. Iteration 0 of this run ended with these router violations,
+most of them end-of-line keep-outs and shorts on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    105      0     42      0      6      0      1
+    EOL                  0    982      0    173      0     59      0      0      0      1      0
+    Metal Spacing       83    329      0   1012      0     65      0      5      0      1      0
+    Recheck              7   3658      0   2115      0    348      0     29      0      2      0
+    Short                0   1192     33    345     21    104     10     28      1     14      0
+    eolKeepOut           0   6453      0    582      0    331      0      6      0      3      0
+
+The wire after iteration 0 was 354,257 um, of which M2 83,145, M3 149,682, M4 69,885 and M7 1,177 um.
+An earlier route of run 03's placement ended iteration 0 with
 18,188 violations after 29 minutes and stood at 13,763 midway through iteration 1, most of them on M2,
 which carries about a third of the wire while M7 carries almost none. Reserving more of M2 and M3 at
 global routing is the next change to judge, by the count after iteration 0. Parasitic extraction,
