@@ -16,16 +16,17 @@ signoff/pending.
 | --- | --- | --- | --- |
 | Main clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup +77.3 ps at placement; +7.5 ps at global route with the built tree, SS and FF | run 05 |
 | Hold, 8 ps uncertainty | 0 | -0.1 ps at global route (FF), before detailed routing | run 05 |
-| Peak throughput | 8.0 nonzeros per cycle | 8.000 | bench run peak, commit 1453598 |
-| Workload cycle count against the model | within 2% | 3,667 against 3,667 (ratio 1.000) | bench run workload, commit 1453598 |
+| Equivalence and RTL match of the netlist | proved | equiv and rtl pass on run 05's clock-tree netlist; gatesim 24 of 24 | signoff on run 05, before routing |
+| Peak throughput | 8.0 nonzeros per cycle | 8.000 | bench run peak, CI run of commit 51fb2dc |
+| Workload cycle count against the model | within 2% | 3,667 against 3,667 (ratio 1.000) | bench run workload, CI run of commit 51fb2dc |
 | Gather latency without conflicts | at most 5 cycles | 3 cycles | spmv_gather assertion and tests/unit/gather |
-| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | tests/own/slvt_share.py, run 03 |
+| SLVT share of cells | at most 32% | 0% (LVT and RVT only) | tests/own/slvt_share.py on run 05's placed database |
 | Outline | 1.4:1 | die 191.808 x 137.160 um (1.398:1) | run 05 floorplan |
 | Starting utilization | 46% | 46.04% | run 05 floorplan |
 | Edges, layers, M7 reservation | as planned | held by tests/flow/check_floorplan.tcl | CI, run 05 |
 | Static IR drop | within 3% per rail | not measured yet | |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage, commit 6f39508 |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7%, 90% (default draw) | signoff mutants, commit 1453598 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | signoff coverage, CI run of commit 51fb2dc |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (default draw; draw 6 gives 25 of 30) | signoff mutants, CI run of commit 51fb2dc |
 
 ## Status
 
@@ -35,9 +36,13 @@ um2 of standard cells with scan flops and 3,511.2 um2 of macros, which at 46% gi
 132.840 um. Eight lanes are kept, though seven would come nearer the 48,000-cell estimate, because the
 specification's peak goal is 8.0 nonzeros per cycle (runs/00_lane_count.rst).
 
-The bench, coverage and mutant checks pass, and the design meets timing through global routing with
-the built clock tree. Detailed routing, the GDS and the first whole `signoff` run are the open work.
-runs/runs.rst has the table of runs and a record of each.
+The bench, coverage and mutant checks pass, equivalence, crossings and gate-level simulation pass on
+the netlist with the clock tree, and the design meets setup through global routing with the built
+tree (hold is 0.1 ps short at the fast corner there). Detailed routing did not finish: after its
+first iteration the router still had 18,146 violations, mostly end-of-line keep-outs and shorts on
+M2. The GDS, extraction, power, IR drop, DRC, LVS and the first whole `signoff` run are therefore
+the open work, and each stands in signoff/pending. runs/runs.rst has the table of runs and a record
+of each.
 
 ## Using the repository
 
