@@ -261,6 +261,11 @@ units that these cases aim at. The survivors of both draws, and why each is left
 ``--only gatesim`` passed every
 run on the synthesized netlist from three random starts and from all ones, at about 30 s for the
 twelve runs per start. The final netlist did not exist yet, so that half of the check did not run.
+Run with run 05's clock-tree database standing in for the final one, it passed all 24 items.
+
+The default draw, which CI runs, caught 28 of 30 mutants over all modules and 19 of 20 in control
+logic at commit 51fb2dc. Its survivors are the multiplier's ``mul1_exponent == 0`` term and the
+crossing's re-arm, both argued above, and bit 1 of the adder's trailing-zero constant in lane 6.
 
 What is not covered
 -------------------
