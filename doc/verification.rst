@@ -265,7 +265,8 @@ Run with run 05's clock-tree database standing in for the final one, it passed a
 
 The default draw, which CI runs, caught 28 of 30 mutants over all modules and 19 of 20 in control
 logic at commit 51fb2dc. Its survivors are the multiplier's ``mul1_exponent == 0`` term and the
-crossing's re-arm, both argued above, and bit 1 of the adder's trailing-zero constant in lane 6.
+crossing's re-arm, both argued above, and bit 1 of one trailing-zero count in lane 6's adder, which
+has not been analysed.
 
 What is not covered
 -------------------
