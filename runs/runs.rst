@@ -18,7 +18,7 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - Cell area (um2)
      - Record
    * - 01
-     - 7505649 (RTL of about 17:05)
+     - working tree of about 17:05 (flow of ad4b0ab)
      - placement
      - -270.2
      - -12,519
