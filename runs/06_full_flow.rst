@@ -47,7 +47,8 @@ clock pin, hold repair in shift mode and the two routing stages. It reached deta
      - running at landing
      -
      -
-     - iteration 0: 18,146 violations after 32 minutes, 22.4 GB peak
+     - 18,146 violations after iteration 0 (32 minutes, 22.4 GB), 2,430 after iteration 1 and 1,482
+       after iteration 2, about 17 minutes each
 
 The shift-mode setup miss came from the resets. In shift mode rst_n and presetn carry the tester's
 4 ns of input delay, and the clk-to-pclk bound of 1,111 ps also covered their paths into the other
@@ -93,6 +94,8 @@ most of them end-of-line keep-outs and shorts on M2::
     eolKeepOut           0   6453      0    582      0    331      0      6      0      3      0
 
 The wire after iteration 0 was 354,257 um, of which M2 83,145, M3 149,682, M4 69,885 and M7 1,177 um.
+Iterations 1 and 2 brought the count to 2,430 and 1,482, so the router converges, but more slowly
+with each iteration. The run was still in iteration 3 when the session ended.
 An earlier route of run 03's placement ended iteration 0 with
 18,188 violations after 29 minutes and stood at 13,763 midway through iteration 1, most of them on M2,
 which carries about a third of the wire while M7 carries almost none. Reserving more of M2 and M3 at

@@ -38,9 +38,9 @@ specification's peak goal is 8.0 nonzeros per cycle (runs/00_lane_count.rst).
 
 The bench, coverage and mutant checks pass, equivalence, crossings and gate-level simulation pass on
 the netlist with the clock tree, and the design meets setup through global routing with the built
-tree (hold is 0.1 ps short at the fast corner there). Detailed routing did not finish: after its
-first iteration the router still had 18,146 violations, mostly end-of-line keep-outs and shorts on
-M2. The GDS, extraction, power, IR drop, DRC, LVS and the first whole `signoff` run are therefore
+tree (hold is 0.1 ps short at the fast corner there). Detailed routing did not finish: the router's
+violations fell from 18,146 to 2,430 and 1,482 over its first three iterations, mostly end-of-line
+keep-outs and shorts on M2. The GDS, extraction, power, IR drop, DRC, LVS and the first whole `signoff` run are therefore
 the open work, and each stands in signoff/pending. runs/runs.rst has the table of runs and a record
 of each.
 
