@@ -591,9 +591,51 @@ def buffer_wait_case():
     return Case("buffer_wait", x_beats, matrix_beats, [window_rows] * 6)
 
 
+def long_loads_case():
+    """x loads two and five beats longer than 256, whose extra beats carry other entries and must be
+    dropped, each window reading words 1 to 4 of every bank, then a normal load."""
+    generator = random.Random(115)
+    window_rows = 32
+    x_beats, matrix_beats = [], []
+
+    def reads_low_words():
+        order = sorted_window(generator, window_rows, lambda: generator.randint(1, 6))
+        rows = place_rows(order, banded_offsets, generator)
+        for position, (row, nonzeros) in enumerate(rows):
+            nonzeros[0] = (nonzeros[0][0], BANKS * (1 + position // BANKS) + position % BANKS)
+        return window_beats(rows, window_rows)
+
+    for extra in (2, 5, 0):
+        load = x_load_beats(x_window(generator))
+        if extra:
+            tail = [Beat(generator.getrandbits(256), index == extra - 1) for index in range(extra)]
+            load = load[:-1] + [with_last(load[-1], False)] + tail
+        x_beats += load
+        matrix_beats += reads_low_words()
+    return Case("long_loads", x_beats, matrix_beats, [window_rows] * 3)
+
+
+def duplicate_once_case():
+    """Windows of 32 rows with exactly one row index written twice. The rows get longer by two
+    slots from window to window, so the duplicate event falls at a different point of the event
+    rounds in each window when the windows run one at a time."""
+    generator = random.Random(116)
+    window_rows = 32
+    x_beats, matrix_beats = [], []
+    for window in range(8):
+        length = 1 + 2 * window
+        order = [list(pair) for pair in sorted_window(generator, window_rows, lambda: length)]
+        first, second = generator.sample(range(window_rows), 2)
+        order[second][0] = order[first][0]
+        x_beats += x_load_beats(x_window(generator))
+        rows = place_rows([tuple(pair) for pair in order], banded_offsets, generator)
+        matrix_beats += window_beats(rows, window_rows)
+    return Case("duplicate_once", x_beats, matrix_beats, [window_rows] * 8)
+
+
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
          sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case,
-         arith_case, buffer_wait_case, fp_directed_case]
+         arith_case, buffer_wait_case, fp_directed_case, long_loads_case, duplicate_once_case]
 
 
 # Files
@@ -655,7 +697,7 @@ def main():
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
 
-    print(f"{'case':<12}{'windows':>8}{'x beats':>9}{'matrix':>8}{'results':>9}{'M':>8}"
+    print(f"{'case':<18}{'windows':>8}{'x beats':>9}{'matrix':>8}{'results':>9}{'M':>8}"
           f"{'stalls':>8}{'holds':>7}{'nonzeros':>10}{'peak':>7}  errors")
     for make in CASES:
         case = make()
@@ -663,7 +705,7 @@ def main():
         cycles = str(meta[4]) if meta[4] else "-"
         holds = str(result.credit_holds) if meta[4] else "-"
         peak = f"{result.peak:.3f}" if meta[4] else "-"
-        print(f"{case.name:<12}{meta[0]:>8}{meta[1]:>9}{meta[2]:>8}{meta[3]:>9}{cycles:>8}"
+        print(f"{case.name:<18}{meta[0]:>8}{meta[1]:>9}{meta[2]:>8}{meta[3]:>9}{cycles:>8}"
               f"{meta[7]:>8}{holds:>7}{meta[8]:>10}{peak:>7}  0x{meta[6]:02x}")
     return 0
 

@@ -1299,6 +1299,10 @@ module tb_mealhada_spmv;
     run_back_to_back("random", 1'b0);
     chunks_reversed = 1'b0;
     lane_rotation = 0;
+
+    // One duplicate event per window, each checked in STATUS on its own, since a bit that crosses
+    // only at some phases of the event rounds could hide among several events of one window.
+    run_windows("duplicate_once");
   endtask
 
   // The special values of fp_special and the workload's values pass through every lane. fp_directed
@@ -1330,6 +1334,7 @@ module tb_mealhada_spmv;
   task automatic test_framing();
     run_back_to_back("framing", 1'b1);
     run_windows("framing");
+    run_back_to_back("long_loads", 1'b1);
   endtask
 
   task automatic test_sizes();
