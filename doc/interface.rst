@@ -273,6 +273,10 @@ in a cycle in which TVALID and TREADY are both 1. Once a source raises TVALID it
 TDATA and TLAST unchanged until the transfer, and it must not wait for TREADY before raising TVALID.
 The block keeps the same rule on m_res. Every TREADY and m_res_tvalid of the block comes from a flop
 (ANDed with the synchronized rst_n), never from the other side's TVALID or TREADY in the same cycle.
+m_res_tdata and m_res_tlast change only at a clk edge after which m_res_tvalid is 1, so while
+m_res_tvalid is 0 they keep the values of the last beat presented. A reset of clk is the exception,
+since it clears m_res_tlast and may load m_res_tdata with a result that the reset then discards.
+m_res_tdata is undefined from power-on until the first beat.
 TVALID may be low between any two beats. There is no TKEEP, TSTRB, TID, TDEST or TUSER, and every
 byte of TDATA is data.
 

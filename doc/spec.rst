@@ -176,7 +176,8 @@ result whose row index is at or above WINDOW_ROWS is written but never drained.
 
 The drain reads the buffer of the oldest finished window in row order, rows 0 to WINDOW_ROWS - 1 of
 that window, and sends each value on m_res (+0.0 for a row that was never written), with TLAST on
-the last row. m_res_tvalid and m_res_tdata come from flops.
+the last row. m_res_tvalid, m_res_tdata and m_res_tlast come from flops, and the data and TLAST
+flops load only when a new result moves into the output register.
 
 Window sequencing
 -----------------

@@ -164,6 +164,9 @@ module tb_mealhada_spmv;
   bit res_pending = 1'b0;
   logic [31:0] res_pending_data = '0;
   logic res_pending_last = 1'b0;
+  bit res_seen = 1'b0;
+  logic [31:0] res_seen_data = '0;
+  logic res_seen_last = 1'b0;
   int duplicate_beats = 0;
 
   longint first_x_cycle = -1;
@@ -332,6 +335,7 @@ module tb_mealhada_spmv;
       x_hold = 1'b0;
       mat_hold = 1'b0;
       res_pending = 1'b0;
+      res_seen = 1'b0;
       return;
     end
 
@@ -346,6 +350,7 @@ module tb_mealhada_spmv;
       x_hold = 1'b0;
       mat_hold = 1'b0;
       res_pending = 1'b0;
+      res_seen = 1'b0;
       return;
     end
 
@@ -397,6 +402,15 @@ module tb_mealhada_spmv;
     res_pending = m_res_tvalid && !m_res_tready;
     res_pending_data = m_res_tdata;
     res_pending_last = m_res_tlast;
+
+    // m_res_tdata and m_res_tlast load only with a new beat, so they hold while m_res_tvalid is 0.
+    // A clk reset may load them once while it clears m_res_tvalid, so no sample with rst_n low counts.
+    if (rst_n && res_seen && !m_res_tvalid && (m_res_tdata !== res_seen_data || m_res_tlast !== res_seen_last))
+      fail($sformatf("m_res_tdata %08x last %0d became %08x last %0d while m_res_tvalid is 0",
+                     res_seen_data, res_seen_last, m_res_tdata, m_res_tlast));
+    res_seen = rst_n;
+    res_seen_data = m_res_tdata;
+    res_seen_last = m_res_tlast;
 
     if (streaming && cycle - progress_cycle > PROGRESS_CYCLES) begin
       fatal($sformatf("watchdog: no stream handshake for %0d cycles (x beat %0d of %0d, matrix beat %0d of %0d, result %0d of %0d)",
