@@ -633,9 +633,53 @@ def duplicate_once_case():
     return Case("duplicate_once", x_beats, matrix_beats, [window_rows] * 8)
 
 
+def nan_payloads_case():
+    """NaN operands whose fraction has one bit set, for every fraction bit of the BF16 value and of
+    the FP32 entry, with alternating signs, each row in all eight lanes."""
+    generator = random.Random(117)
+    patterns = [((bit % 2) << 15 | 0x7F80 | (1 << bit), fp32(1.0 + bit)) for bit in range(7)]
+    patterns += [(BF16_ONE, (bit % 2) << 31 | 0x7F800000 | (1 << bit)) for bit in range(23)]
+    entries = x_window(generator)
+    rows = []
+    for offset, (value, entry) in enumerate(patterns):
+        entries[offset] = entry
+        rows += [(len(rows) + lane, [(value, offset)]) for lane in range(BANKS)]
+    window_rows = len(rows)
+    return Case("nan_payloads", x_load_beats(entries), window_beats(rows, window_rows), [window_rows])
+
+
+def idle_entries_case():
+    """One window whose last two matrix beats carry the value 0x0001 and the offsets 0 to 7, which
+    read as a row length of 1 and row indices 0 to 7 of rows already written. The input entries
+    still hold these beats when the engine goes idle, so a clk reset that decoded them again would
+    write those rows a second time."""
+    generator = random.Random(118)
+    window_rows = 32
+    order = sorted_window(generator, window_rows, lambda: 2)
+    rows = place_rows(order, banded_offsets, generator)
+    for position, (row, nonzeros) in enumerate(rows):
+        if position >= 16:
+            nonzeros[1] = (0x0001, position % BANKS)
+    return Case("idle_entries", x_load_beats(x_window(generator)), window_beats(rows, window_rows), [window_rows])
+
+
+def short_loads_case():
+    """A full x load, then loads that end at beat 255 - 2**k for k = 0 to 7, so that every bit of the
+    beat count is the only one that tells the TLAST beat from beat 255. Rows read words below 64."""
+    generator = random.Random(119)
+    window_rows = 32
+    x_beats, matrix_beats = [], []
+    for beat_count in [256] + [256 - (1 << k) for k in range(8)]:
+        x_beats += x_load_beats(x_window(generator), beat_count)
+        order = sorted_window(generator, window_rows, lambda: generator.randint(1, 6))
+        matrix_beats += window_beats(place_rows(order, banded_offsets, generator), window_rows)
+    return Case("short_loads", x_beats, matrix_beats, [window_rows] * 9)
+
+
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
          sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case,
-         arith_case, buffer_wait_case, fp_directed_case, long_loads_case, duplicate_once_case]
+         arith_case, buffer_wait_case, fp_directed_case, long_loads_case, duplicate_once_case,
+         nan_payloads_case, idle_entries_case, short_loads_case]
 
 
 # Files

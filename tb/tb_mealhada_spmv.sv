@@ -1323,6 +1323,7 @@ module tb_mealhada_spmv;
   // repeats each of its rows in all eight lanes itself, so it runs once.
   task automatic test_special();
     run_back_to_back("fp_directed", 1'b1);
+    run_back_to_back("nan_payloads", 1'b1);
     run_back_to_back("arith", 1'b1);
     lane_rotation = 3;
     chunks_reversed = 1'b1;
@@ -1349,6 +1350,7 @@ module tb_mealhada_spmv;
     run_back_to_back("framing", 1'b1);
     run_windows("framing");
     run_back_to_back("long_loads", 1'b1);
+    run_windows("short_loads");
   endtask
 
   task automatic test_sizes();
@@ -1666,7 +1668,9 @@ module tb_mealhada_spmv;
     check_events(window_errors[2] | window_errors[3], window_stalls[2] + window_stalls[3],
                  "after restarting the workload");
 
-    // 40 ns resets at several phases of the event rounds, engine idle
+    // 40 ns resets at several phases of the event rounds, engine idle. The matrix input entries
+    // hold the last two beats of idle_entries, which a reset must not decode into results.
+    run_back_to_back("idle_entries", 1'b1);
     step = "short clk resets";
     for (int i = 0; i < 5; i++) begin
       #(7.9 * i + 3.1);
