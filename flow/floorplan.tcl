@@ -105,12 +105,15 @@ proc place_sram {inst x y orientation} {
 
 # Result buffers: an east column flush with the core's north-east corner, pins facing west
 set result_buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $result_buffers]
+# The two stand 0.96 um apart. Abutted, the upper one's rd_out[0] pin lies 48 nm above the lower
+# one's M4 obstruction, and the router leaves a spacing marker there that no iteration removes.
 set result_x [expr {$core_x1 - $ram_width}]
-set result_y $core_y1
+set result_top $core_y1
+set stack_gap 0.96
 foreach inst $result_buffers {
-  set result_y [expr {$result_y - $ram_height}]
-  lassign [place_sram $inst $result_x $result_y R0] x y
-  puts $stream "result buffer [$inst getName] at $x $y R0"
+  lassign [place_sram $inst $result_x [expr {$result_top - $ram_height}] R0] x result_y
+  puts $stream "result buffer [$inst getName] at $x $result_y R0"
+  set result_top [expr {$result_y - $stack_gap}]
 }
 
 # x banks: a row along the north edge of the middle. Pairs face each other across a pin
