@@ -44,6 +44,8 @@ Every run also checks the following throughout:
 - s_x_tready, s_mat_tready and m_res_tvalid are 0 while rst_n has been low for three clk edges, and
   they, m_res_tdata and m_res_tlast change only at a rising clk edge (except in the scan_mode part of
   reset_clk, where the reset itself may change them).
+- m_res_tdata and m_res_tlast keep their values from one sample to the next while m_res_tvalid is 0.
+  Samples taken while rst_n is low are left out, because a clk reset may load them once.
 - s_apb_pready is 0 while presetn has been low for three pclk edges, and 1 in every access cycle once
   presetn has been high for four edges (no wait states).
 - Refused accesses answer PSLVERR and reads of them return 0, and accepted ones answer without PSLVERR.
@@ -90,20 +92,25 @@ in every read from 100 ns after the first x beat to the last result.
      - R1, R6, R7
    * - duplicates
      - duplicates and random, each back to back, then each again with chunks reversed and lanes
-       rotated by 2 and 5
+       rotated by 2 and 5, then duplicate_once (eight windows with one row written twice in each)
+       window by window
      - results with either candidate of a duplicated row, duplicate bit set, STALLS, N equal to M for
-       the plain cases
+       the plain cases, and the duplicate bit in the STATUS of every window of duplicate_once
      - R11, R12
    * - special
      - fp_directed (directed adder alignments and multiplier range limits, each row in all eight
-       lanes), arith (random FP values over the whole range, infinities and NaNs of both operands), also with
-       lanes rotated and chunks reversed, fp_special with lanes rotated by 0 to 7, offsets, then
-       workload with lanes rotated by 1 to 7 and chunks reversed on odd rotations, each back to back
+       lanes), nan_payloads (NaN operands with a single fraction bit set, every bit of either
+       operand, each row in all eight lanes), arith (random FP values over the whole range,
+       infinities and NaNs of both operands), also with lanes rotated and chunks reversed,
+       fp_special with lanes rotated by 0 to 7, offsets, then workload with lanes rotated by 1 to 7
+       and chunks reversed on odd rotations, each back to back
      - results bit for bit, offset range bit, STALLS, N equal to M for the plain cases
      - (arithmetic in every lane, offsets)
    * - framing
      - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
-       in the last window), back to back, then again window by window
+       in the last window), back to back, then again window by window, then long_loads (x loads two
+       and five beats past beat 255 with other entries in the extra beats) back to back, then
+       short_loads (x loads ending at beat 255 - 2^k for k = 0 to 7) window by window
      - results of every window, format and x format bits per window, N equal to M
      - R9
    * - sizes
@@ -134,13 +141,15 @@ in every read from 100 ns after the first x beat to the last result.
      - R2, R4, R5
    * - reset_clk
      - rst_n pulsed for 60 ns in short_rows while the lane FIFOs hold results, then for 40 ns while a
-       workload window drains and again in the next window's matrix, then five 40 ns pulses at
-       different phases with the engine idle; an APB read during and right after each reset; last,
+       workload window drains and again in the next window's matrix, then idle_entries back to back
+       (its last two matrix beats read as rows of length 1 if decoded again) and five 40 ns pulses
+       at different phases with the engine idle; an APB read during and right after each reset; last,
        conflicts with scan_mode 1, presetn and rst_n each pulsed mid-cycle
      - ports 0 and changing only at clk edges during the reset, APB without wait states, STATUS bit 1
-       set, engine idle after RUN is written 1 again, then after RUN 0 and 1 the restarted windows
-       exact with no duplicate bit and exact STALLS; with scan_mode 1, PREADY and s_x_tready 0 before
-       the next edge, and conflicts restarted with N equal to M
+       set and no other event bit after an idle reset, engine idle after RUN is written 1 again, then
+       after RUN 0 and 1 the restarted windows exact with no duplicate bit and exact STALLS; with
+       scan_mode 1, PREADY and s_x_tready 0 before the next edge, and conflicts restarted with N
+       equal to M
      - R3, S5, S6
    * - reset_pclk
      - presetn pulsed mid-window in random with no APB traffic, then at the end of a conflicts
@@ -177,8 +186,8 @@ Figures
 
 The exact runs gave N equal to M for conflicts (963), short_rows (1,289), length8 (845), duplicates
 (555), random (1,632), fp_special (404), fp_directed (2,061), arith (1,682), offsets (772), framing
-(2,860), turns (1,551) and buffer_wait (1,280), and the workload with RUN toggled in every window also
-took 3,667 cycles.
+(2,860), turns (1,551), buffer_wait (1,280), long_loads (929), nan_payloads (757) and idle_entries
+(345), and the workload with RUN toggled in every window also took 3,667 cycles.
 
 Running the bench
 -----------------
@@ -211,7 +220,9 @@ Sign-off runs of the bench
 --------------------------
 
 ``signoff run signoff/mealhada_spmv.toml --only design,bench`` passed all 16 items with the figures
-above. ``--only mutants`` passed both bars for draws 1 to 5 before fp_directed and the second wait of
+above. At commit 1034802 ``--only design,bench,coverage`` passed all 33 items, with 99.7% of the
+lines and 99.3% of the branches covered and the twelve runs taking 5.1 s together.
+``--only mutants`` passed both bars for draws 1 to 5 before fp_directed and the second wait of
 buffer_wait were added. The two cases close survivors of those draws. Each of the following was made
 in a scratch RTL under build/mut_tests and run with BENCH_RTL, and each fails the bench. A changed
 trailing-zero constant in either operand's count, bit 3 of the smaller operand's count stuck at 0, a
@@ -221,52 +232,205 @@ release of buffer 1 the exact run fails on buffer_wait with 1,281 cycles against
 
 Draw 1 then passed both bars with four survivors, against six before. Draw 6 failed the bar over all
 modules (25 of 30, bar 85%) with the same five survivors before and after, none of them in the
-units that these cases aim at. The survivors of both draws, and why each is left, are listed below.
+units that these cases aim at.
+
+At commit c3d3ea2 the survivors of the default draw and of draws 1 and 6 were taken up again, and
+draws 7 and 8 were added at 09191c0. Each survivor was read from mutants.csv and from the mutated
+netlist beside it, and was then either answered with a test or argued as below.
 
 - Equivalent in the adder. The sticky bit is set when the shift exceeds the smaller significand's
   trailing-zero count plus three. An odd count t read as t - 1 differs only at shift t + 3, where
   bit t is the last bit kept, so the aligned operand does not change. This covers bit 0 of the
-  count constants at odd positions and bit 0 of ``add1_small_trailing`` stuck at 0. The report of
-  draw 1 does not say which position its lane 4 survivor has. A bit-level copy of the adder in
-  Python, with every count wrong by one bit, found that fp_directed changes the result for every
-  even position, so it is taken to be an odd one.
+  count constants at odd positions and bit 0 of ``add1_small_trailing`` stuck at 0. The mutated
+  netlist of draw 1 shows that its lane 4 survivor is position 11, read as 10. A bit-level copy of
+  the adder in Python, with every count wrong by one bit, found that fp_directed changes the result
+  for every even position.
   A zero smaller operand (count 24) read with any other count can only add a sticky bit below an
-  eighth of the larger operand's last place, which rounds back to the larger operand. A
+  eighth of the larger operand's last place, which rounds back to the larger operand. This also
+  covers ``a_significand[23]`` stuck at 1 in the bit 23 step (draw 8, lane 3, a zero counted as 23)
+  and the middle bit of the bit 22 step stuck at 1 (draw 7, lane 5, a zero counted as 30). A
   ``big_extended[26]`` stuck at 1 on the add path (draw 6) differs only when both operands are zeros
   of one sign, and the flushed sum then has the same sign as the exact zero. ``b[22:0] == 0`` stuck
   at 1 in ``b_inf`` (draw 6) only marks a NaN as infinite, and the NaN already decides the result.
+- Equivalent in the adder's first count step (default draw, lane 6). The report names bit 1 of a
+  two-bit ``$mux`` after ``a_trailing = 5'(i)``. In the mutated netlist this is the step for bit 23,
+  where Yosys keeps only two distinct bits of the count, and the inverted one is count bit 3. The
+  count then changes only when ``a_significand[22:0]`` is zero, from 23 to 31 for a significand of
+  exactly 1.0 and from 24 to 16 for a zero. The zero case is covered above. For 1.0 the sticky bit
+  is lost only at a shift of 27, where the shifted operand is already zero, so the aligned operand
+  becomes 0 instead of a lone sticky bit. Both round to the larger operand. Added, the sticky bit
+  leaves round bit 0. Subtracted, it leaves round and sticky bits of 1, which round back up, also
+  when the larger operand is a power of two and the difference normalizes by two places.
+- Equivalent in the adder's normalization and overflow (draw 7). The leading-zero count for a
+  leading one at bit 1 of the raw sum (lane 2, 26 read as 30) needs a raw sum of 2 or 3, which no
+  operand pair gives. At a shift of 0 the sum is a multiple of 8, at a shift of 1 a multiple of 4,
+  and at larger shifts it is above 2^25. With ``!normal_exponent[9]`` inverted in
+  ``add3_overflow_next`` (lane 1), a rounding carry at normal exponent 254 no longer sets the
+  overflow flag, but the carried result is exponent 255 with a zero fraction, which is the same
+  infinity. At a negative exponent the underflow flag, which is tested first, decides.
 - Equivalent in the multiplier. With ``mul1_exponent == 0`` or ``exponent_next == 0`` (draw 1, lane
   0) stuck at 0 the product leaves with a zero exponent and a nonzero fraction instead of a signed
   zero. Its only reader is the lane's adder, which reads it as a zero of the same sign, so no result
   changes. A scratch RTL without the term passed the special run, fp_directed's boundary products
   included.
+- Equivalent in the gather (draw 1). With ``xb_valid[3]`` stuck at 1 in the enable of ``op_value``,
+  lane 3's operand value also loads in cycles without a served slot. In every cycle in which
+  ``op_valid[3]`` is 1 it still holds the value loaded with the slot, because that load happened at
+  the edge at which ``xb_valid[3]`` was 1. ``op_value`` feeds only the lane's multiplier, whose two
+  register stages have no enable and no feedback, and a product reaches the accumulators and the
+  result FIFO only through stages whose valid bits follow ``op_valid``. The extra loads change only
+  the multiplier's switching, which the enable was there to save.
 - The crossing's re-arm (``armed``). Inverted, the clk side answers each round one clk cycle later and
   would also answer a request that it has not seen low. With the specification's 40 ns reset, pclk
   drops req within three pclk edges of rst_n falling, so the clk side always sees req low before its
   reset ends. Only a shorter clk reset, outside the specification, could leave a stale request, and
   no run applies one. The one-cycle shift of each answer is not checked, since the rounds are
-  asynchronous to the bench's reads.
-- Long counts in the crossing. The clk side's stall count restarts at every answer, about every 45 clk
-  cycles, so its saturation, and bit 28 of the payload stuck at 0 (draw 6), need a pclk reset held for
-  0.3 s or more while stalls occur.
-- Not yet answered (outside the arithmetic and buffer control). The payload's duplicate bit loaded
-  outside the answer cycle (draw 1) delivers the bit only when the event falls between an answer and
-  the pclk side's take, so a case with several duplicate events passes by chance. Gather lane 3's
-  operand value loaded without a valid slot (draw 1), x load's ``dropping`` stuck at 0 in the beat
-  logic (draw 6) and m_res_tdata driven from the skid register while not valid (draw 6) have not been
-  analysed. The last one shows only while m_res_tvalid is 0, where the interface leaves the data free
-  and the bench does not check it.
-- Clock-gate enables and test enables change only power.
+  asynchronous to the bench's reads. ``armed`` coming out of reset as 1 (draw 8) only adds the
+  stale answer, so the same holds.
+- Timing of the event rounds (draw 7). The presetn synchronizer's second stage clocked on the
+  falling clk edge shortens that synchronizer by half a clk cycle. ``payload_active`` loaded in every
+  cycle but the answer cycle samples the engine's active level when the pclk side takes the round,
+  up to about 30 ns after the answer, instead of at the answer. Both move only the timing of the
+  asynchronous rounds, which the specification gives as about five pclk cycles. Busy still reads 1
+  throughout the engine's activity and 0 only after it, which is what the bench checks, and the
+  exact round in which it falls cannot be told at the ports.
+- Long counts in the crossing. The clk side's stall count restarts at every answer, about every 45
+  clk cycles. Bit 28 of the payload stuck at 0 (draw 6) shows only after 2^28 conflict stalls without
+  an answer, which needs presetn held low for 0.3 s of stalls, and the count's saturation needs 2^32
+  stalls (4.8 s). The bench simulates 40 to 80 us per second in the sign-off build, so either would
+  take hours against the 40 s that all runs may take together. Both are legal stimulus and stay
+  survivors, of the kind of long counter that the bars allow for.
+- Clock-gate enables and test enables change only power. Draw 7 has two, lane 5's enable and the
+  register file's ``gate_enable`` stuck at 1.
 
-``--only gatesim`` passed every
-run on the synthesized netlist from three random starts and from all ones, at about 30 s for the
-twelve runs per start. The final netlist did not exist yet, so that half of the check did not run.
-Run with run 05's clock-tree database standing in for the final one, it passed all 24 items.
+The adder arguments were also checked with Yosys (``sat -prove`` on a miter of the adder with every
+register replaced by a wire, build/mutfix/fadd_proof). The bit 23 step, count 11 read as 10, a zero
+counted as 23 and as 30, the leading-zero count at bit 1 and the overflow flag after a carry each gave
+no input pair with a different sum. The same proof found a pair at once for count 10 read as 11, for
+bit 3 inverted after the bit 10 step and for the leading-zero count at bit 2. Since every register of
+the adder loads at every edge of the lane's clock, the pipelined adder gives the same sums. Scratch
+RTLs with the gather mutant and with the bit 23 mutant in every lane passed every run, as the
+arguments predict.
 
-The default draw, which CI runs, caught 28 of 30 mutants over all modules and 19 of 20 in control
-logic at commit 51fb2dc. Its survivors are the multiplier's ``mul1_exponent == 0`` term and the
-crossing's re-arm, both argued above, and bit 1 of one trailing-zero count in lane 6's adder, which
-has not been analysed.
+Six survivors were answered with new tests (commits 8953b01, 09191c0 and 1034802). Each test was
+seen to fail on a scratch copy of the RTL under build/mutfix with the mutant written in by hand
+(in every lane where the mutant names one lane), run with BENCH_RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Survivor
+     - What it changes at the ports
+     - Test, and its first failing line on the scratch RTL
+   * - x load's ``dropping`` stuck at 0 in the beat logic (draw 6)
+     - The beat count and the dropping flag update on every accepted beat, so the flag clears after
+       one dropped beat, and beats 257 and later are written into words 1, 2 and so on. An x load
+       one beat long, the longest of any case before, shows nothing.
+     - long_loads in the framing run: ``ERROR at 14715.917 ns [long_loads back to back]: result beat
+       0 (window 0 row 0): c3736980, expected c37339b1``
+   * - m_res_tdata loaded whenever the output register is free (``skid_valid`` stuck at 1 in its
+       load enable, draw 6)
+     - After a window's last result m_res_tdata takes the SRAM output stage's value, +0.0 here,
+       while m_res_tvalid is 0.
+     - the hold check, which fails in all twelve runs: ``ERROR at 2134.953 ns [workload back to
+       back]: m_res_tdata c5be9c1c last 1 became 00000000 last 1 while m_res_tvalid is 0``
+   * - the payload's duplicate bit loaded in every cycle but the answer cycle (draw 1)
+     - The bit reaches STATUS only when the event falls between an answer and the pclk side's take,
+       about half of each round, and is lost otherwise.
+     - duplicate_once in the duplicates run, where windows 1, 2 and 6 of eight lose the bit:
+       ``ERROR at 11944.700 ns [duplicate_once window 1]: after window 1: STATUS events 00,
+       expected 10``
+   * - ``value[1]`` stuck at 0 in the multiplier's BF16 NaN test (draw 7, lane 0)
+     - A BF16 NaN whose only fraction bit is bit 1 is taken as a finite value with exponent 255,
+       and the row gives an infinity instead of the canonical NaN.
+     - nan_payloads in the special run: ``ERROR at 4950.227 ns [nan_payloads back to back]: result
+       beat 8 (window 0 row 8): ff800000, expected 7fc00000``
+   * - ``dec_valid`` reset to 1 (draw 7)
+     - After a clk reset DEC passes one slot decoded from the input entry that the reset left,
+       with the header store refilled from that entry during the reset. Where the entry's low
+       fields read as rows of length 1, their sums are written again into rows of the filling
+       buffer, which sets the duplicate bit. Junk or BF16 values in the entry almost never do.
+     - idle_entries before the idle resets of reset_clk: ``ERROR at 13984.700 ns [idle_entries short
+       clk resets]: STATUS after clearing clk reset seen: register 08 reads 00000010, expected
+       00000000 under mask 0000003e``
+   * - ``beat[2]`` stuck at 1 in the x format test ``beat != 255`` (draw 8)
+     - An x load that ends at beat 251 reports no x format error.
+     - short_loads in the framing run: ``ERROR at 20024.700 ns [short_loads window 3]: after window
+       3: STATUS events 00, expected 20``
+
+The draws gave these counts. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Draw
+     - Commit
+     - Caught, all / control
+     - Survivors
+   * - default
+     - c3d3ea2
+     - 28 / 19
+     - ``mul1_exponent == 0``, re-arm, lane 6 count step 23
+   * - 1
+     - a3b12e0
+     - 29 / 17
+     - ``exponent_next == 0``, duplicate bit, lane 3 operand value, lane 4 count 11
+   * - 6
+     - a3b12e0
+     - 25 / 20 (fails)
+     - payload bit 28, ``big_extended[26]``, ``b_inf``, ``dropping``, m_res_tdata
+   * - 7
+     - 09191c0
+     - 24 / 17 (fails)
+     - ``dec_valid`` reset, lane 5 gate enable, overflow after carry, presetn synchronizer edge,
+       BF16 NaN bit 1, leading zeros at bit 1; control ``payload_active``, register file gate
+       enable, lane 5 count of a zero
+   * - 8
+     - 09191c0
+     - 28 / 19
+     - ``armed`` reset value, ``beat[2]`` in the x format test; control lane 3 count of a zero
+   * - default
+     - 1034802
+     - 28 / 19
+     - unchanged, all three argued above
+   * - 1
+     - 1034802
+     - 29 / 18
+     - ``exponent_next == 0``, lane 3 operand value, lane 4 count 11, all argued
+   * - 6
+     - 1034802
+     - 27 / 20
+     - payload bit 28 (long count), ``big_extended[26]``, ``b_inf``
+   * - 7
+     - 1034802
+     - 26 / 17
+     - lane 5 gate enable, overflow after carry, presetn synchronizer edge, leading zeros at bit 1;
+       control ``payload_active``, register file gate enable, lane 5 count of a zero, all argued
+   * - 8
+     - 1034802
+     - 29 / 19
+     - ``armed`` reset value, lane 3 count of a zero, both argued
+   * - 9
+     - 1034802
+     - 27 / 18
+     - carry test ignoring mantissa bit 0 (lane 7), early TLAST on a slot beat not flagged, leading
+       one at bit 2 ignored (lane 7); control APB access without PSEL and PENABLE, lane 0
+       ``add3_valid`` reset
+
+Every draw at 1034802 passes both bars. The survivors of draw 9 were found last and are not
+answered here. Three of them can be seen at the ports: a sum whose rounded mantissa is 0xFFFFFE
+with round and sticky bits set (for example 0x3FFFFFFE plus 0x33C00000), a window whose only framing
+error is an early TLAST on a slot beat, and a cancellation to a raw sum of 4 to 7 (for example 1.0
+minus 0x3F7FFFFF). The APB access mutant shows only when the idle bus carries a write to a register
+address, and the bench holds one random idle value between transfers. ``add3_valid`` without its
+reset follows ``add2_valid``, which is reset, so any reset of two clk cycles or more clears it.
+
+``--only gatesim`` passed every run on the synthesized netlist from three random starts and from all
+ones, at about 30 s for the twelve runs per start, before the cases and checks above were added. The
+final netlist did not exist yet, so that half of the check did not run. Run with run 05's
+clock-tree database standing in for the final one, it passed all 24 items.
 
 What is not covered
 -------------------
@@ -278,7 +442,8 @@ What is not covered
 - After a reset of one clock alone, events of the round in flight may be lost or may still arrive, so
   STATUS and STALLS are only bounded in the first read after a pclk reset, and exact again from the
   next clear.
-- m_res_tdata and s_apb_prdata are not checked when not valid, because the interface leaves them free.
+- s_apb_prdata is not checked outside the access phase of a read, because the interface leaves it
+  free.
 - The bench runs at one clk period and one pclk phase offset. The phases between the clocks change
   only by the slow drift and by the chosen reset and release times.
 - A short x load in the first window after power-on leaves bank words undefined, so no case has one.
@@ -289,3 +454,7 @@ What is not covered
   comes from buffer_wait, with every TREADY high.
 - Writes to STATUS or STALLS in the cycle in which an event round arrives are not aimed at, so the
   rule that the arriving event is kept is exercised only by chance.
+- The clk cycle in which an event round is answered cannot be seen at the ports and is not checked.
+  Busy is checked as 1 throughout the engine's activity and 0 after it, not for the exact round in
+  which it falls, so a change that only moves the answer, or the sample of the active level within
+  a round, passes.
