@@ -676,10 +676,68 @@ def short_loads_case():
     return Case("short_loads", x_beats, matrix_beats, [window_rows] * 9)
 
 
+def adder_edges_case():
+    """Adder sums at two edges, each row in all eight lanes: a mantissa of 0xFFFFFE with round and
+    sticky bits set, which rounds up without a carry out, and cancellations of 1.0 by its
+    neighbours below, which leave a raw sum of 4 and 12."""
+    generator = random.Random(120)
+    patterns = [
+        [(BF16_ONE, 0x3FFFFFFE), (BF16_ONE, 0x33C00000)],
+        [(BF16_ONE, fp32(1.0)), (BF16_MINUS_ONE, 0x3F7FFFFF)],
+        [(BF16_ONE, fp32(1.0)), (BF16_MINUS_ONE, 0x3F7FFFFD)],
+    ]
+    entries = x_window(generator)
+    rows = []
+    for pattern in patterns:
+        nonzeros = []
+        for value, entry in pattern:
+            offset = 2 * (len(rows) // BANKS) + len(nonzeros)
+            entries[offset] = entry
+            nonzeros.append((value, offset))
+        rows += [(len(rows) + lane, nonzeros) for lane in range(BANKS)]
+    window_rows = len(rows)
+    return Case("adder_edges", x_load_beats(entries), window_beats(rows, window_rows), [window_rows])
+
+
+def format_once_case():
+    """Windows of 64 rows with exactly one framing error each, so that every kind of error is the
+    only one that sets the format bit of its window: a group one beat short, in the last and in
+    the first group, a group one beat long, a TLAST on the third header and one on the fourth
+    header of a group with rows."""
+    generator = random.Random(121)
+    window_rows = 64
+    x_beats, matrix_beats = [], []
+
+    def groups():
+        order = sorted_window(generator, window_rows, lambda: generator.randint(1, 6))
+        return window_groups(place_rows(order, banded_offsets, generator), window_rows)
+
+    def one_short(group):
+        return group[:-2] + [with_last(group[-2], True)]
+
+    def one_long(group):
+        return group[:-1] + [with_last(group[-1], False), Beat(generator.getrandbits(256), True)]
+
+    edits = [
+        lambda first, last: first + last,
+        lambda first, last: first + one_short(last),
+        lambda first, last: one_short(first) + last,
+        lambda first, last: first + one_long(last),
+        lambda first, last: first[:2] + [with_last(first[2], True)] + last,
+        lambda first, last: first[:3] + [with_last(first[3], True)] + last,
+    ]
+    for edit in edits:
+        x_beats += x_load_beats(x_window(generator))
+        first, last = groups()
+        matrix_beats += edit(first, last)
+    return Case("format_once", x_beats, matrix_beats, [window_rows] * len(edits))
+
+
 CASES = [workload_case, peak_case, conflicts_case, short_rows_case, length8_case, fp_special_case,
          sizes_case, framing_case, duplicates_case, offsets_case, random_case, turns_case,
          arith_case, buffer_wait_case, fp_directed_case, long_loads_case, duplicate_once_case,
-         nan_payloads_case, idle_entries_case, short_loads_case]
+         nan_payloads_case, idle_entries_case, short_loads_case, adder_edges_case,
+         format_once_case]
 
 
 # Files

@@ -1324,6 +1324,7 @@ module tb_mealhada_spmv;
   task automatic test_special();
     run_back_to_back("fp_directed", 1'b1);
     run_back_to_back("nan_payloads", 1'b1);
+    run_back_to_back("adder_edges", 1'b1);
     run_back_to_back("arith", 1'b1);
     lane_rotation = 3;
     chunks_reversed = 1'b1;
@@ -1351,6 +1352,7 @@ module tb_mealhada_spmv;
     run_windows("framing");
     run_back_to_back("long_loads", 1'b1);
     run_windows("short_loads");
+    run_windows("format_once");
   endtask
 
   task automatic test_sizes();
