@@ -5,8 +5,9 @@
 include flow/flow.mk
 
 SIGNOFF = signoff run signoff/mealhada_spmv.toml
+PYTHON_EXE ?= python3
 
-.PHONY: ci model cases units bench function early picture signoff
+.PHONY: ci model cases units bench function early picture layout_picture signoff
 
 # The CI checks, which the README names as the test command
 ci:
@@ -40,6 +41,10 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
 	ODB=$< DEF=$@ $(OPENROAD) flow/def.tcl > /dev/null
 picture: $(FLOW_DIR)/place.def
 	python3 flow/placement_map.py $< runs/placement.png 600
+
+# Routed layout from the GDS
+layout_picture: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $< runs/layout.png 1600
 
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
 # and the project's own checks on the same build

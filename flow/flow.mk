@@ -33,7 +33,7 @@ $(FLOW_HASH)/synth.vars: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
-.PHONY: FORCE flow_libs synth floorplan pdn place cts global_route route final gds netlist lef spef lib sdc views flow_check clean_flow
+.PHONY: FORCE flow_libs synth floorplan pdn place cts global_route route eco final gds netlist lef spef lib sdc views flow_check clean_flow
 
 # Liberty copies, unzipped for ABC
 FLOW_LIB_STAMP = $(FLOW_DIR)/lib/.copied
@@ -79,7 +79,15 @@ $(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.
 cts: $(FLOW_DIR)/cts.odb
 $(eval $(call openroad_stage,global_route,$(FLOW_DIR)/cts.odb,$(FLOW_SDC)))
 $(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
-$(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,$(FLOW_SDC)))
+
+# Timing ECO on the routed database, in functional mode and then in shift mode
+$(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
+	@mkdir -p $(FLOW_LOG)
+	ECO_MODE=func ECO_IN=route ECO_OUT=eco_func /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_func.time $(OPENROAD) -log $(FLOW_LOG)/eco_func.log flow/eco.tcl
+	ECO_MODE=shift ECO_IN=eco_func ECO_OUT=eco $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/eco_shift.log flow/eco.tcl
+	@cat $(FLOW_LOG)/$(notdir $@).time
+eco: $(FLOW_DIR)/eco.odb
+$(eval $(call openroad_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_SDC)))
 
 # GDS from the final DEF with the platform's layer map
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py

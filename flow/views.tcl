@@ -17,6 +17,7 @@ switch $view {
   spef {
     # Extraction with the kit's one set of rules, read into both corners for the report
     open_stage final {slow fast} 1
+    set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $views_dir/mealhada_spmv.spef
@@ -36,6 +37,7 @@ switch $view {
     set_parasitics_model
     read_spef $views_dir/mealhada_spmv.spef
     read_sdc $views_dir/mealhada_spmv_model.sdc
+    set_propagated_clock [all_clocks]
     write_timing_model -library_name mealhada_spmv_$corner -cell_name mealhada_spmv $views_dir/mealhada_spmv_$corner.lib
   }
   default {
