@@ -100,7 +100,9 @@ in every read from 100 ns after the first x beat to the last result.
    * - special
      - fp_directed (directed adder alignments and multiplier range limits, each row in all eight
        lanes), nan_payloads (NaN operands with a single fraction bit set, every bit of either
-       operand, each row in all eight lanes), arith (random FP values over the whole range,
+       operand, each row in all eight lanes), adder_edges (a rounded mantissa of 0xFFFFFE that
+       rounds up without a carry, cancellations to raw sums of 4 and 12, all lanes), arith (random
+       FP values over the whole range,
        infinities and NaNs of both operands), also with lanes rotated and chunks reversed,
        fp_special with lanes rotated by 0 to 7, offsets, then workload with lanes rotated by 1 to 7
        and chunks reversed on odd rotations, each back to back
@@ -110,7 +112,8 @@ in every read from 100 ns after the first x beat to the last result.
      - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
        in the last window), back to back, then again window by window, then long_loads (x loads two
        and five beats past beat 255 with other entries in the extra beats) back to back, then
-       short_loads (x loads ending at beat 255 - 2^k for k = 0 to 7) window by window
+       short_loads (x loads ending at beat 255 - 2^k for k = 0 to 7) and format_once (one framing
+       error of each kind per window) window by window
      - results of every window, format and x format bits per window, N equal to M
      - R9
    * - sizes
@@ -186,8 +189,8 @@ Figures
 
 The exact runs gave N equal to M for conflicts (963), short_rows (1,289), length8 (845), duplicates
 (555), random (1,632), fp_special (404), fp_directed (2,061), arith (1,682), offsets (772), framing
-(2,860), turns (1,551), buffer_wait (1,280), long_loads (929), nan_payloads (757) and idle_entries
-(345), and the workload with RUN toggled in every window also took 3,667 cycles.
+(2,860), turns (1,551), buffer_wait (1,280), long_loads (929), nan_payloads (757), idle_entries
+(345) and adder_edges (329), and the workload with RUN toggled in every window also took 3,667 cycles.
 
 Running the bench
 -----------------
@@ -220,8 +223,9 @@ Sign-off runs of the bench
 --------------------------
 
 ``signoff run signoff/mealhada_spmv.toml --only design,bench`` passed all 16 items with the figures
-above. At commit 1034802 ``--only design,bench,coverage`` passed all 33 items, with 99.7% of the
-lines and 99.3% of the branches covered and the twelve runs taking 5.1 s together.
+above. At commits 1034802 and 19a3f15 ``--only design,bench,coverage`` passed all 33 items, with
+99.7% of the lines and 99.3% of the branches covered and the twelve runs taking 5.1 s and 4.9 s
+together.
 ``--only mutants`` passed both bars for draws 1 to 5 before fp_directed and the second wait of
 buffer_wait were added. The two cases close survivors of those draws. Each of the following was made
 in a scratch RTL under build/mut_tests and run with BENCH_RTL, and each fails the bench. A changed
@@ -312,9 +316,9 @@ the adder loads at every edge of the lane's clock, the pipelined adder gives the
 RTLs with the gather mutant and with the bit 23 mutant in every lane passed every run, as the
 arguments predict.
 
-Six survivors were answered with new tests (commits 8953b01, 09191c0 and 1034802). Each test was
-seen to fail on a scratch copy of the RTL under build/mutfix with the mutant written in by hand
-(in every lane where the mutant names one lane), run with BENCH_RTL.
+Nine survivors were answered with new tests (commits 8953b01, 09191c0, 1034802 and 19a3f15). Each
+test was seen to fail on a scratch copy of the RTL under build/mutfix with the mutant written in by
+hand (in every lane where the mutant names one lane), run with BENCH_RTL.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,19 @@ seen to fail on a scratch copy of the RTL under build/mutfix with the mutant wri
      - An x load that ends at beat 251 reports no x format error.
      - short_loads in the framing run: ``ERROR at 20024.700 ns [short_loads window 3]: after window
        3: STATUS events 00, expected 20``
+   * - ``add3_mantissa[0]`` stuck at 1 in the adder's carry test (draw 9, lane 7)
+     - A mantissa of 0xFFFFFE that rounds up is taken to carry out, so the exponent grows by one.
+     - adder_edges in the special run: ``ERROR at 6686.720 ns [adder_edges back to back]: result
+       beat 0 (window 0 row 0): 407fffff, expected 3fffffff``
+   * - ``add2_sum[2]`` stuck at 0 in the leading-zero count (draw 9, lane 7)
+     - A raw sum of 4 to 7, left by 1.0 minus 0x3F7FFFFF, is normalized from the wrong bit.
+     - adder_edges in the special run: ``ERROR at 6695.608 ns [adder_edges back to back]: result
+       beat 8 (window 0 row 8): 30800000, expected 33800000``
+   * - ``!final_slot_beat`` stuck at 0 in the decoder's group error (draw 9)
+     - A TLAST on a slot beat before the group's last sets no format bit. The framing case always
+       had another error in the same window.
+     - format_once in the framing run, windows 1 and 2: ``ERROR at 26904.700 ns [format_once
+       window 1]: after window 1: STATUS events 00, expected 04``
 
 The draws gave these counts. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
 
@@ -418,14 +435,24 @@ The draws gave these counts. The bars are 26 of 30 over all modules and 14 of 20
      - carry test ignoring mantissa bit 0 (lane 7), early TLAST on a slot beat not flagged, leading
        one at bit 2 ignored (lane 7); control APB access without PSEL and PENABLE, lane 0
        ``add3_valid`` reset
+   * - default
+     - 19a3f15
+     - 28 / 19
+     - unchanged, all three argued above
+   * - 9
+     - 19a3f15
+     - 30 / 18
+     - control APB access without PSEL and PENABLE, lane 0 ``add3_valid`` reset
 
-Every draw at 1034802 passes both bars. The survivors of draw 9 were found last and are not
-answered here. Three of them can be seen at the ports: a sum whose rounded mantissa is 0xFFFFFE
-with round and sticky bits set (for example 0x3FFFFFFE plus 0x33C00000), a window whose only framing
-error is an early TLAST on a slot beat, and a cancellation to a raw sum of 4 to 7 (for example 1.0
-minus 0x3F7FFFFF). The APB access mutant shows only when the idle bus carries a write to a register
-address, and the bench holds one random idle value between transfers. ``add3_valid`` without its
-reset follows ``add2_valid``, which is reset, so any reset of two clk cycles or more clears it.
+Every draw run at 1034802 and at 19a3f15 passed both bars. Draws 1, 6, 7 and 8 were not repeated at
+19a3f15, which only adds cases to two runs. Two survivors of draw 9 are left. ``add3_valid``
+without its reset follows ``add2_valid``, which is reset, so any reset of two clk cycles or more
+clears it, and every reset of the specification is longer. The APB access mutant (``s_apb_psel &&
+s_apb_penable`` stuck at 1) performs an access in every cycle with PREADY high, also on an idle bus.
+It shows only when the idle bus carries a write to a register address. The bench drives one random
+idle value between transfers and keeps it until the next one, so over a run it rarely lands on one
+of the four addresses with PWRITE high. A bench that drew a new idle value in every pclk cycle would
+catch it, and this is not done yet.
 
 ``--only gatesim`` passed every run on the synthesized netlist from three random starts and from all
 ones, at about 30 s for the twelve runs per start, before the cases and checks above were added. The
@@ -454,6 +481,8 @@ What is not covered
   comes from buffer_wait, with every TREADY high.
 - Writes to STATUS or STALLS in the cycle in which an event round arrives are not aimed at, so the
   rule that the arriving event is kept is exercised only by chance.
+- Between transfers the APB inputs hold one random idle value with PSEL low, so an access made
+  without PSEL and PENABLE is seen only when that value happens to be a write to a register.
 - The clk cycle in which an event round is answered cannot be seen at the ports and is not checked.
   Busy is checked as 1 throughout the engine's activity and 0 after it, not for the exact round in
   which it falls, so a change that only moves the answer, or the sample of the active level within
