@@ -44,7 +44,7 @@ picture: $(FLOW_DIR)/place.def
 
 # Routed layout from the GDS
 layout_picture: $(FLOW_DIR)/final.gds
-	$(PYTHON_EXE) flow/layout_picture.py $< runs/layout.png 1600
+	$(PYTHON_EXE) flow/layout_picture.py $< runs/layout.png 1000
 
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
 # and the project's own checks on the same build

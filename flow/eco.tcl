@@ -1,5 +1,6 @@
-# Timing ECO on the routed database, one mode a session: extracted parasitics at both corners,
-# repair, then incremental global and detailed routing of the nets that changed
+# Hold ECO on the routed database, one mode a session, with extracted parasitics at both corners.
+# Cells on failing hold paths move from LVT to their RVT twins, which have the same footprint
+# and pins, so no wire changes and the routing stays as the router left it.
 
 source flow/flow_common.tcl
 set mode $::env(ECO_MODE)
@@ -7,7 +8,6 @@ set ::clock_tree_built 1
 read_timing_views {slow fast}
 read_db $flow_dir/$::env(ECO_IN).odb
 set_parasitics_model
-apply_dont_use
 read_constraints $mode
 set_propagated_clock [all_clocks]
 
@@ -20,110 +20,50 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_clock_skew
 write_timing_reports eco_${mode}_before
+puts [format "ECO %s: setup %.1f ps, hold %.1f ps before" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Nothing to mend
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "ECO $mode: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, no repair"
-  save_stage $::env(ECO_OUT)
-  exit
-}
-
-# Placement and pins before the repair
-set block [ord::get_db_block]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set net_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Threshold swaps
+# A cell is slowed only where its own setup slack keeps this margin.
+set setup_margin 60
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+  # Path objects go stale at the next timing query, so the pins are read by name first
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach pin [[$end path] pins] {
+      lappend names [get_full_name $pin]
+    }
+    lappend paths $names
   }
-  dict set net_pins [$net getName] [lsort $pins]
-}
-
-# Repair
-remove_fillers
-global_route -start_incremental
-if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -max_utilization 75
-}
-repair_timing -hold -hold_margin 5 -max_utilization 75
-
-# Only new and resized cells move in legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
-      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of every net whose pins changed or moved are removed, and routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
+  if {![llength $paths]} break
+  set swaps 0
+  foreach names $paths {
+    foreach pin_name $names {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $swapped $name]} continue
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+      if {![llength $twin]} continue
+      if {[get_property $pin slack_max] < $setup_margin} continue
+      replace_cell $inst [lindex $twin 0]
+      dict set swapped $name $master
+      incr swaps
+      break
     }
   }
+  puts [format "ECO %s round %d: %d cells swapped, hold %.1f ps" $mode $round $swaps \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$swaps == 0} break
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
-    dict set changed $name 1
-  }
-}
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO $mode: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_$mode.congestion.rpt
 
-# Fill and route
-set fill_cells {}
-foreach tag $vt_tags {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-check_supplies
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 64 -output_drc $flow_dir/reports/eco_$mode.drc.rpt -verbose 1
-puts "ECO $mode: [detailed_route_num_drvs] router violations"
-
-# Timing after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+puts [format "ECO %s: %d cells swapped to RVT, setup %.1f ps, hold %.1f ps after" $mode [dict size $swapped] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 write_timing_reports eco_${mode}_after
 save_stage $::env(ECO_OUT)
