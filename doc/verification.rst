@@ -112,8 +112,8 @@ in every read from 100 ns after the first x beat to the last result.
      - framing case (groups one beat short and long, x loads one beat short and long, mid-stream and
        in the last window), back to back, then again window by window, then long_loads (x loads two
        and five beats past beat 255 with other entries in the extra beats) back to back, then
-       short_loads (x loads ending at beat 255 - 2^k for k = 0 to 7) and format_once (one framing
-       error of each kind per window) window by window
+       short_loads (x loads ending at beat 255 - 2^k for k = 0 to 7) and format_once (a clean
+       window, then five windows with one framing error each, of five kinds) window by window
      - results of every window, format and x format bits per window, N equal to M
      - R9
    * - sizes
