@@ -176,14 +176,31 @@ result supply_pins [expr {[llength $supply_wrong] == 0}] [expr {[llength $supply
 set max_layer [$block getMaxRoutingLayer]
 set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
 result routing_layer_setting [expr {$max_name eq "M7"}] "highest signal routing layer in the database: $max_name"
+
+# Wire segments of a routed net as {layer xmin xmax}, vias left out
+proc wire_segments {wire} {
+  set segments {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape xMax]]
+    }
+  }
+  return $segments
+}
+
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] in {M8 M9}} {
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] in {M8 M9}} {
       incr high_wires
     }
   }
@@ -256,11 +273,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+  foreach segment [wire_segments $wire] {
+    lassign $segment layer x0 x1
+    if {$layer eq "M7"} {
       incr shapes
-      if {[on_reserved [$shape xMin] [$shape xMax]]} {
-        lappend clashes "[$net getName] at [um $block [$shape xMin]]"
+      if {[on_reserved $x0 $x1]} {
+        lappend clashes "[$net getName] at [um $block $x0]"
       }
     }
   }
