@@ -8,7 +8,8 @@ registers are specified in the interface description, and the behaviour in the s
 Views
 -----
 
-``make views`` builds every view from the final database into build/flow/views/.
+``make views`` builds every view from the final database into build/flow/views/. Run 06 built all
+of them (runs/08_routed_signoff.rst), each Liberty corner in about two and a half minutes.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,7 @@ Views
 Placement and edges
 -------------------
 
-The outline is about 190.5 x 136.1 um with the long side east to west, as the floorplan check of the
-latest run reports. The matrix and x-load streams enter on the west edge, where the HBM controller's
+The outline is 191.808 x 137.160 um (die), with the long side east to west. The matrix and x-load streams enter on the west edge, where the HBM controller's
 channel arrives. The result stream leaves on the east edge, toward the neighbouring ring stop. APB,
 clk, pclk, rst_n, presetn and the scan ports are on the south edge near the middle.
 
@@ -78,6 +78,8 @@ Clocks, resets and timing budgets
 
 The budgets count from the mean arrival of the block's clock at its port registers, so the top
 level's clock tree must bring clk to the block's clk pin with the latency that the timing view gives.
+In run 06 that arrival is 264 ps at SS, 195 ps at TT and 156 ps at FF for clk, and 135, 98 and
+77 ps for pclk (sign-off's clock_arrival figures).
 pclk is asynchronous to clk. rst_n and presetn are asynchronous and enter reset synchronizers. Each
 must stay low for at least 40 ns, and a reset of one clock alone is safe (see the specification).
 
@@ -93,5 +95,6 @@ Power
 -----
 
 The static IR drop limit of 3% per rail is the block's share. A top level that adds its own drop
-must take it from its own budget, since the drops add. Power on the workload run and the block's IR
-drop are given in runs/ once the sign-off run has measured them.
+must take it from its own budget, since the drops add. runs/signoff.csv gives the power on the
+workload run and the block's drop with 1.5 mW in each SRAM, fed over the block's M9 pins. The SRAM
+figures rest on the kit's abstract and typical-only views, so power and drop are estimates.

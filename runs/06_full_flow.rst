@@ -44,11 +44,10 @@ clock pin, hold repair in shift mode and the two routing stages. It reached deta
      - -0.1
      - no overflow, 18.3% usage (M2 28.6%, M3 31.7%, M7 0.5%), 458,791 um, 303 hold buffers
    * - detailed route
-     - running at landing
+     - 5,197 s with 12 threads, 25.9 GB
      -
      -
-     - 18,146 violations after iteration 0 (32 minutes, 22.4 GB), 2,430 after iteration 1 and 1,482
-       after iteration 2, about 17 minutes each
+     - 1 router violation left after 64 iterations (see below), 352,343 um of wire, 631,495 vias
 
 The shift-mode setup miss came from the resets. In shift mode rst_n and presetn carry the tester's
 4 ns of input delay, and the clk-to-pclk bound of 1,111 ps also covered their paths into the other
@@ -94,10 +93,70 @@ most of them end-of-line keep-outs and shorts on M2::
     eolKeepOut           0   6453      0    582      0    331      0      6      0      3      0
 
 The wire after iteration 0 was 354,257 um, of which M2 83,145, M3 149,682, M4 69,885 and M7 1,177 um.
-Iterations 1 and 2 brought the count to 2,430 and 1,482, so the router converges, but more slowly
-with each iteration. The run was still in iteration 3 when the session ended.
-An earlier route of run 03's placement ended iteration 0 with
-18,188 violations after 29 minutes and stood at 13,763 midway through iteration 1, most of them on M2,
-which carries about a third of the wire while M7 carries almost none. Reserving more of M2 and M3 at
-global routing is the next change to judge, by the count after iteration 0. Parasitic extraction,
-timing after routing, power, IR drop, DRC and LVS have not been run on this design yet.
+Iterations 1 and 2 brought the count to 2,430 and 1,482. The route was started again from the same
+global-route database with 12 threads in place of 8, and gave the same counts, so the router does not
+depend on the thread count. It then fell fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6 to 63
+   * - Violations
+     - 18,146
+     - 2,430
+     - 1,482
+     - 72
+     - 14
+     - 1
+   * - Minutes (12 threads)
+     - 20.5
+     - 24.8
+     - 12.6
+     - 6.0
+     - 1.0
+     - about 7 in all
+
+The one marker that no iteration removed is M4 spacing at the join of the two result buffers::
+
+    violation type: Metal Spacing
+        srcs: inst:u_permute.g_buffer\[1\].u_buffer.u_ram net:u_permute.g_buffer\[0\].u_buffer.rdata[0]
+        bbox = (181.0080, 92.9760) - (181.0320, 93.0240) on Layer M4
+
+The floorplan stacked the buffers with no gap, so the upper SRAM's rd_out[0] pin, 48 nm above its
+lower edge, faced the lower SRAM's full M4 obstruction. No wire can fix that. Run 06 keeps 0.96 um
+between them (commit 56fbaa5).
+
+Since the router converged within 90 minutes, the global-route adjustments were left as they are.
+The sign-off run on this database is described below.
+
+Sign-off rehearsal on the routed database
+-----------------------------------------
+
+Run 05's routed database went through final and GDS without an ECO, and `signoff run` checked it
+whole with 2 cores (about two hours, mostly drc and mutants). Every check passed except these
+three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +70.9 ps (func, SS), hold -18.9 ps at SS, -13.6 ps at TT and -15.6 ps at FF in both modes,
+       on one or two endpoints, worst scan_in[6] to u_mat_in.entry_data[0][121]$_DFFE_PP_/SI
+   * - routing
+     - the one M4 spacing marker at the result buffers described above
+   * - record
+     - no row in runs/signoff.csv yet
+
+Among the passing checks were drc (56 of 280 windows, no marker in a rule that stock blocks keep,
+22,161 markers in the 15 rules that they break too), lvs, gatesim on the routed netlist (24 of 24),
+power (64.7 mW, 40.6 mW of it in the SRAMs) and ir (1.11%, 7.8 mV). The remaining checks failed only
+because their rows in signoff/pending no longer matched a miss. The flow's own extraction of the same
+database found the same hold path at -18.7 ps, within 0.3 ps of sign-off.

@@ -59,11 +59,21 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - 04_place_regions.rst
    * - 05
      - 3fea47f (RTL freeze), flow of c41d1fb to 1c15408
-     - global route (detailed route running)
-     - +7.5
+     - GDS and a whole sign-off run (no ECO)
+     - +70.9 (sign-off, routed)
      - 0
-     - -0.1
+     - -18.9 (sign-off, SS)
      - 0
-     - not run
-     - 12,484
+     - router 1 marker, drc 0 (56 windows)
+     - 12,484 at global route
      - 06_full_flow.rst
+   * - 06
+     - 56fbaa5 (result buffers 0.96 um apart), flow as run 05
+     - GDS, views and the recorded sign-off run
+     - +58.2 (sign-off, routed)
+     - 0
+     - +0.1 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 12,384 (8,873 cells, 3,511 macros)
+     - 08_routed_signoff.rst
