@@ -50,7 +50,9 @@ requires, so the block is not declared signed off.
 Hold is met by a hair at the fast corner (+0.1 ps), and the flow's own timing, which loads both
 corners in one session, still sees -4.5 ps on scan inputs. The first ECO design, which routed its
 repairs again, failed (runs/08_routed_signoff.rst), and the threshold-swap ECO that replaced it
-stands outside the chain. More hold margin before routing is the next closure step.
+stands outside the chain. More hold margin before routing is the next closure step. The worst
+setup path (+58.2 ps at SS) runs from lane 2's res_valid to lane 5's clock-gate enable, and the worst
+hold path (+0.1 ps at FF) from scan_in[4] to a flop of the matrix input stage (runs/08_routed_signoff.rst).
 
 runs/runs.rst has the table of runs and a record of each.
 
