@@ -457,7 +457,10 @@ catch it, and this is not done yet.
 ``--only gatesim`` passed every run on the synthesized netlist from three random starts and from all
 ones, at about 30 s for the twelve runs per start, before the cases and checks above were added. The
 final netlist did not exist yet, so that half of the check did not run. Run with run 05's
-clock-tree database standing in for the final one, it passed all 24 items.
+clock-tree database standing in for the final one, it passed all 24 items. In the whole sign-off
+run on run 06's routed database, with every case and check above, gatesim passed all 24 items on
+the synthesized and the routed netlists, and mutants passed both bars with the default draw (28 of
+30 and 19 of 20).
 
 What is not covered
 -------------------
