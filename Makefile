@@ -7,7 +7,7 @@ include flow/flow.mk
 SIGNOFF = signoff run signoff/mealhada_spmv.toml
 PYTHON_EXE ?= python3
 
-.PHONY: ci model cases units bench function early picture layout_picture signoff
+.PHONY: ci model cases units bench function early picture layout_picture signoff release
 
 # The CI checks, which the README names as the test command
 ci:
@@ -47,6 +47,9 @@ layout_picture: $(FLOW_DIR)/final.gds
 	$(PYTHON_EXE) flow/layout_picture.py $< runs/layout.png 1000
 
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
-# and the project's own checks on the same build
+# and the project's own checks on the same build. A sign-off run renews runs/signoff.csv; a release
+# run compares its figures with that record and allows no open item.
 signoff: views
-	tests/signoff.sh $(FLOW_DIR)
+	SIGNOFF_ARGS=--record tests/signoff.sh $(FLOW_DIR)
+release: views
+	SIGNOFF_ARGS=--release tests/signoff.sh $(FLOW_DIR)

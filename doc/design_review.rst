@@ -194,3 +194,48 @@ run for this pass. It found six more cases, and each was decided in the specific
      - Each of the three is its flop ANDed with the synchronized reset, so it changes only after a clk
        edge.
      - reset_clk, checking that those outputs change only at clk edges.
+
+Lane count
+----------
+
+After the first synthesis, a change to seven lanes, which would have come nearer the size estimate,
+was reviewed in the same way against the specification's cycle rule and the measured counts. It found
+three cases. The change was withdrawn and eight lanes stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R14
+     - high
+     - Seven lanes, WINDOW_ROWS of 256, every row of length 8, no conflicts. A group holds 28 rows, so
+       the window needs ceil(256/28) = 10 groups. The last has four rows but still 32 slot beats, and
+       the 2,048 nonzeros take 320 slot beats, a peak of 6.4 and not 7.0. Only eight lanes fill a
+       256-row window with whole groups.
+     - The change was withdrawn. Eight lanes give 8.0 on a 256-row window.
+     - Lane-count run record (Lane count after trial synthesis), which gives the 256-row peak of six,
+       seven and eight lanes from the cycle rule beside their cell counts. No RTL test, since the
+       seven-lane RTL was never written.
+   * - R15
+     - medium
+     - The counts of the frozen RTL (53,232 synthesized, 55,738 after placement with eight lanes,
+       4,282 cells a lane) put six lanes nearest 48,000 cells after placement (about 46,800), not
+       seven (about 51,300). The estimate also counted the tree and repair buffers, and on that basis
+       even six lanes give about 52,200.
+     - The lane count was decided on the measured counts and the throughput per cell, which is best
+       with eight lanes. The planned size was corrected to the measured counts.
+     - Lane-count run record, with synthesized and placed counts of six, seven and eight lanes
+       (eight measured in run 06, six and seven scaled from its lane size, since the frozen RTL's
+       decoder and gather are eight lanes wide).
+   * - R16
+     - medium
+     - Seven lanes with lane field 7 ignored. A source that still packs eight rows per chunk loses four
+       rows per group, the drain returns +0.0 for them and no status bit is set. A field-7 row longer
+       than the others either sets the format bit or stretches the group.
+     - None needed. With eight lanes every lane field is used.
+     - None needed.

@@ -158,3 +158,65 @@ the description (the simulation sees only the ends, and tests/flow/check_floorpl
 structure), hold timing of the shift (the sign-off command times mode shift), and both clocks running
 at once, which in a zero-delay simulation cannot differ from the two phases because no chain mixes the
 clocks.
+
+Planted faults
+--------------
+
+Each check above also fails on a fault that the sign-off run plants. The [[fault]] entries of
+signoff/mealhada_spmv.toml damage one built file in the throw-away copy that the faults check makes of
+the project and its build, with a script from tests/faults, and then run the check exactly as
+tests/signoff.sh does. The check must pass on a clean copy and fail on the damaged one with the line
+given under says. The scripts edit $flow by its path relative to the project, so they touch only the
+copy. Never run them in the checkout, because they overwrite the file in place.
+
+The scan fault (scan_chain_skips_flop) runs tests/faults/scan_bypass.tcl on final.odb. The SI pin of
+flop 700 of chain 2, counted from scan_in in the chain description, is moved to the net that feeds the
+flop before it. Chain 2 is then one flop shorter than its description, and scan_shift.sh reports
+errors on chain 2 from the cycle in which the first pattern bit is due.
+
+The four-state fault (ready_flop_without_reset) runs tests/faults/unreset_ready.py on the final
+netlist. The D input of u_mat_in.ready, the flop behind s_mat_tready, is tied to its own QN, so the
+reset no longer sets it and it keeps toggling the unknown that it starts with. s_mat_tready is
+reported unknown from 52 ns on. No matrix beat is accepted, so the bench also ends at its 5 us
+time-out, and the unknown handshake spreads through the design, which makes this run six to seven
+times slower than the clean one.
+
+The SLVT fault (slvt_over_limit) runs tests/faults/slvt_swap.py on final.def. LVT logic cells become
+their SLVT twins in the order of the COMPONENTS section until 33.00% of the counted cells are SLVT,
+one point over the specification's limit, and slvt_share.py fails with that share.
+
+The floorplan fault (result_pin_on_west_edge) runs tests/faults/pin_west.tcl on final.odb. The pin of
+m_res_tvalid is moved to the west edge of the die with its layer, size and height kept, and
+tests/flow/check_floorplan.tcl fails on pin_sides. The rules on reserved M7 tracks and M8 or M9
+signal wires have no planted fault. They were seen to fail by hand on a copy of the final database
+with such wires added.
+
+The times below come from signoff run --only faults -j 3 on the run 06 build (-D flow=build/flow_r6),
+from the working tree at commit 0bb5a22. They are the time of the command alone, without making the
+copy. The whole faults check took 383 s (417 s in an earlier run of the same entries). The slowest
+simulation, the four-state run with the fault, used 307 s of its 900 s time-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Fault
+     - Clean copy
+     - With the fault
+     - Line printed
+   * - scan_chain_skips_flop
+     - 121 s
+     - 107 s
+     - ERROR chain 2 cycle 1411
+   * - ready_flop_without_reset
+     - 48 s
+     - 320 s
+     - s_mat_tready unknown in 4454 samples
+   * - slvt_over_limit
+     - 1 s
+     - 1 s
+     - SLVT_SHARE FAIL: 33.00% SLVT
+   * - result_pin_on_west_edge
+     - 60 s
+     - 55 s
+     - FAIL pin_sides: m_res_tvalid on M4

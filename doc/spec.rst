@@ -357,15 +357,22 @@ wires on free tracks where M8 straps cross M6 straps. M8 and M9 carry power, and
 pins are on M9. Each SRAM gets M5 straps over its M4 supply pins.
 
 The core is sized from the synthesized netlist with scan flops plus the macros, at a starting
-utilization of 46% and an aspect ratio of 1.4:1 with the long side east to west. The plan's estimate of
-38,500 cells at about 0.146 um2 each (5,600 um2) plus 3,511 um2 of macros gave a core near 19,800 um2,
-about 166 x 119 um. The synthesis of the frozen RTL replaces the estimate: 53,242 cells, of which
-7,956.5 um2 of standard cells with scan flops and 3,511.2 um2 of macros. At 46% that needs 24,930 um2
-of core, and the nearest outline on the row and track grid is a core of 187.488 x 132.840 um (46.04%)
-inside a die of 191.808 x 137.160 um, with 2.16 um from the die edge to the core.
+utilization of 46% and an aspect ratio of 1.4:1 with the long side east to west. The plan estimated
+38,500 synthesized cells (3,300 a lane and 8,000 for the front end) and about 48,000 after placement,
+the clock tree and repair. At about 0.146 um2 a cell (5,600 um2) plus 3,511 um2 of macros that gave a
+core near 19,800 um2, about 166 x 119 um.
+
+The measured counts of the frozen RTL (commit 3fea47f, runs 05 and 06) replace the estimate. It
+synthesizes to 53,232 cells plus the ten macros: 4,282 in each lane and 14,231 in the front end (input
+stage, decoder, gather and x load). The standard cells take 7,956.5 um2 with scan flops and the macros
+3,511.2 um2. At 46% that needs 24,930 um2 of core, and the nearest outline on the row and track grid is
+a core of 187.488 x 132.840 um (46.04%) inside a die of 191.808 x 137.160 um, with 2.16 um from the die
+edge to the core. Placement, the clock tree and repair then add about 9,000 cells, and run 06 has
+55,738 cells after placement and 62,190 at sign-off. The lane count stays at eight at this size,
+because fewer lanes lose more throughput than cells (run record Lane count after trial synthesis).
 
 The bank row takes 8 x 8.36 um of SRAM width plus three pin channels of about 18 um between the
 facing pairs, about 125 um in all, which leaves a west column of about 22 um for the input stage and
 decoder and an east column of about 25 um for the result buffers and the permutation unit. The
-lanes, about 4,300 cells each, stand in columns of about 17 um under their banks. After the clock
+lanes, 4,282 cells each in synthesis, stand in columns of about 17 um under their banks. After the clock
 tree and hold repair the standard cells fill about 50% of the core.

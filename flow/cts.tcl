@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # Scan enable tree
-# scan_en is held by case analysis in both modes, so repair after placement saw no slew on it
-# and left a single net to every scan flop. The case analysis is lifted while it is buffered.
+# Functional mode holds scan_en by case analysis, so repair after placement saw no slew on it and
+# left a single net to every scan flop. The case analysis is lifted while it is buffered, and shift
+# mode times the buffered tree against the shift budget.
 unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization 70
 set_case_analysis 0 [get_ports scan_en]
@@ -108,7 +109,7 @@ write_timing_reports cts_tree
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement

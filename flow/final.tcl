@@ -1,7 +1,7 @@
 # Final database and DEF, written before any extraction, which drops the router's patches
 
 source flow/flow_common.tcl
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 
 check_placement
 write_db $flow_dir/final.odb.new

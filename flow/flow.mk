@@ -77,18 +77,25 @@ $(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.
 	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/cts_shift.time $(OPENROAD) -log $(FLOW_LOG)/cts_shift.log flow/cts_shift.tcl
 	@cat $(FLOW_LOG)/cts_shift.time
 cts: $(FLOW_DIR)/cts.odb
-$(eval $(call openroad_stage,global_route,$(FLOW_DIR)/cts.odb,$(FLOW_SDC)))
+
+# Global route with functional repair, then hold repair in shift mode in a session of its own
+$(FLOW_DIR)/global_route.odb: $(call flow_hash,flow/global_route.tcl flow/global_route_shift.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/cts.odb)
+	@mkdir -p $(FLOW_LOG)
+	$(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/global_route.log flow/global_route.tcl
+	@cat $(FLOW_LOG)/$(notdir $@).time
+	/usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/global_route_shift.time $(OPENROAD) -log $(FLOW_LOG)/global_route_shift.log flow/global_route_shift.tcl
+	@cat $(FLOW_LOG)/global_route_shift.time
+global_route: $(FLOW_DIR)/global_route.odb
 $(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
 
-# Hold ECO on the routed database by threshold swaps, in functional and then in shift mode. It is
-# not in the chain to final, because sign-off meets hold on the routed database of run 06.
+# Hold ECO on the routed database by threshold swaps, in functional and then in shift mode
 $(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
 	@mkdir -p $(FLOW_LOG)
 	ECO_MODE=func ECO_IN=route ECO_OUT=eco_func /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_func.time $(OPENROAD) -log $(FLOW_LOG)/eco_func.log flow/eco.tcl
 	ECO_MODE=shift ECO_IN=eco_func ECO_OUT=eco $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/eco_shift.log flow/eco.tcl
 	@cat $(FLOW_LOG)/$(notdir $@).time
 eco: $(FLOW_DIR)/eco.odb
-$(eval $(call openroad_stage,final,$(FLOW_DIR)/route.odb,$(FLOW_SDC)))
+$(eval $(call openroad_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_SDC)))
 
 # GDS from the final DEF with the platform's layer map
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py

@@ -16,7 +16,9 @@ write_timing_reports global_route
 # Repair on global-route parasitics
 repair_design -max_utilization 75
 repair_timing -setup -setup_margin 5 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+# Hold is repaired to 20 ps here, in both modes. On run 06 the worst hold path lost 11 ps from the
+# global-route estimate to extraction, so 20 ps leaves a few picoseconds at the fast corner.
+repair_timing -hold -hold_margin 20 -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/global_route.congestion_repaired.rpt

@@ -7,8 +7,6 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Every scan flop takes SI in shift mode.
-set_case_analysis 1 [get_ports scan_en]
 # The tester drives the resets directly, past the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -39,6 +37,14 @@ set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
+# scan_en, 40% of the shift period in both domains
+# It is left free here, unlike in functional mode, so that its tree to every SE pin and clock-gate
+# test enable is timed and buffered against the shift budget of each clock.
+set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+
 # pclk ports, 40% of the shift period
 set pclk_inputs [get_ports {presetn s_apb_paddr[*] s_apb_psel s_apb_penable s_apb_pwrite s_apb_pwdata[*] scan_in[7]}]
 set pclk_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr scan_out[7]}]
@@ -55,6 +61,10 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # The receiving flop may sample either edge of a crossing, so hold has no meaning there.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# scan_en is timed against clk at the clk flops and against pclk at the pclk chain. Its delay
+# against one clock at the other clock's flops is no crossing, so those two paths are false.
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets into the other domain's synchronizer
 # rst_n and presetn also feed a synchronizer in the other clock's domain, for which they are

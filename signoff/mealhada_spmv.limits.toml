@@ -72,7 +72,7 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Peak throughput: LANES nonzeros per cycle over the slot beats
+# Peak throughput: one nonzero per lane per cycle, eight lanes
 [[goal]]
 figure = "bench_peak_nnz_per_cycle"
 min = 8.0
@@ -83,3 +83,10 @@ figure = "workload_cycle_ratio"
 value = "bench_cycles / bench_model_cycles"
 min = 0.98
 max = 1.02
+
+# Outline fixed at RTL freeze: 46% starting utilization at 1.4:1 gives a core of
+# 187.488 x 132.840 um and a die of 191.808 x 137.160 um (26,308.4 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 26300.0
+max = 26320.0

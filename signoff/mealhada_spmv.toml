@@ -71,3 +71,32 @@ reason = "the event payload loads only when the clk side answers and holds while
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Faults for the project's own checks, each run as tests/signoff.sh runs it
+[[fault]]
+name = "scan_chain_skips_flop"
+build = "env FLOW_DIR=$flow openroad -threads 1 -no_init -no_splash -exit tests/faults/scan_bypass.tcl"
+command = "tests/own/scan_shift.sh $flow/final.odb $flow/scan_chains.txt"
+says = "ERROR chain 2 cycle"
+needs = ["$flow/final.odb", "$flow/scan_chains.txt"]
+
+[[fault]]
+name = "ready_flop_without_reset"
+build = "python3 tests/faults/unreset_ready.py $flow/views/mealhada_spmv.v"
+command = "tests/own/four_state.sh $flow/views/mealhada_spmv.v"
+says = "s_mat_tready unknown in"
+needs = ["$flow/views/mealhada_spmv.v"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/slvt_swap.py $flow/final.def"
+command = "python3 tests/own/slvt_share.py $flow/final.def"
+says = "SLVT_SHARE FAIL: 33.00% SLVT"
+needs = ["$flow/final.def"]
+
+[[fault]]
+name = "result_pin_on_west_edge"
+build = "env FLOW_DIR=$flow openroad -threads 1 -no_init -no_splash -exit tests/faults/pin_west.tcl"
+command = "env FLOW_DIR=$flow PLACED_DB=$flow/final.odb openroad -no_init -no_splash -exit tests/flow/check_floorplan.tcl"
+says = "FAIL pin_sides: m_res_tvalid"
+needs = ["$flow/final.odb", "$flow/floorplan.odb"]
