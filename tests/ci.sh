@@ -1,26 +1,38 @@
 #!/usr/bin/env bash
-# The CI checks, one after another; each step's output goes to build/ci/STEP.log.
+# The CI checks in two lanes that run side by side: the RTL checks, and the flow through placement
+# with the checks on its databases. Each step's output goes to build/ci/STEP.log.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
-mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -rf "$log_dir"
+mkdir -p "$log_dir/status"
+start_all=$SECONDS
 
+# Each step leaves its exit status in build/ci/status, so that lanes in the background can report.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo 0 > "$log_dir/status/$name"
         echo "ci: $name passed ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo 1 > "$log_dir/status/$name"
         echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
         tail -n 25 "$log_dir/$name.log"
+    fi
+}
+
+# A step that needs an earlier one is not run when that failed, and counts as failed.
+after() {
+    local needed=$1
+    shift
+    if [ "$(cat "$log_dir/status/$needed" 2>/dev/null)" = 0 ]; then
+        step "$@"
+    else
+        echo 1 > "$log_dir/status/$1"
+        echo "ci: $1 FAILED, not run because $needed failed"
     fi
 }
 
@@ -29,31 +41,48 @@ signoff_step() {
     signoff run signoff/mealhada_spmv.toml "$@" || return 1
 }
 
-# Model and unit benches
-step model python3 -m unittest discover -s tests/model
-step unit_lane tests/unit/lane/run.sh
-step unit_gather tests/unit/gather/run.sh
-step unit_regs tests/unit/regs/run.sh
+# RTL lane: the model, the unit benches, and the top bench with coverage and mutants
+rtl_lane() {
+    step model python3 -m unittest discover -s tests/model
+    step unit_lane tests/unit/lane/run.sh
+    step unit_gather tests/unit/gather/run.sh
+    step unit_regs tests/unit/regs/run.sh
+    step signoff_function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+    step four_state_rtl tests/own/four_state.sh rtl
+}
 
-# Function: the top bench on the RTL, with coverage (from RTL freeze on) and mutants
-step signoff_function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+# Flow lane: synthesis and placement, then the checks on the placed database side by side
+flow_lane() {
+    step synth make synth
+    after synth four_state_synth tests/own/four_state.sh build/flow/synth.v
+    after synth slvt_synth python3 tests/own/slvt_share.py build/flow/synth.v
+    after synth place make place
+    after place scan_shift tests/own/scan_shift.sh build/flow/place.odb build/flow/scan_chains.txt &
+    after place signoff_early signoff_step --early build/flow/place.odb --out build/signoff/ci_early &
+    after place floorplan_check make flow_check
+    after place place_def make build/flow/place.def
+    after place_def slvt_placed python3 tests/own/slvt_share.py build/flow/place.def
+    wait
+}
 
-# Own checks on the RTL and on the synthesized netlist
-step four_state_rtl tests/own/four_state.sh rtl
-step synth make synth
-step four_state_synth tests/own/four_state.sh build/flow/synth.v
-step slvt_synth python3 tests/own/slvt_share.py build/flow/synth.v
+rtl_lane &
+flow_lane &
+wait
 
-# Flow through placement, with the floorplan and scan targets and the early sign-off on the placed database
-step place make place
-step floorplan_check make flow_check
-step place_def make build/flow/place.def
-step slvt_placed python3 tests/own/slvt_share.py build/flow/place.def
-step scan_shift tests/own/scan_shift.sh build/flow/place.odb build/flow/scan_chains.txt
-step signoff_early signoff_step --early build/flow/place.odb --out build/signoff/ci_early
+steps=(model unit_lane unit_gather unit_regs signoff_function four_state_rtl synth four_state_synth slvt_synth
+    place scan_shift signoff_early floorplan_check place_def slvt_placed)
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+    if [ "$(cat "$log_dir/status/$name" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
 
-echo "ci: $passed passed, $failed failed"
-if [ "$failed" -gt 0 ]; then
+echo "ci: $passed passed, ${#failures[@]} failed, $((SECONDS - start_all)) s"
+if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
     exit 1
 fi
