@@ -326,7 +326,10 @@ While the other side's synchronized reset is asserted, each side holds its half 
 idle. After a reset of clk alone the clk side answers only a request that it has first seen low, so a
 round can never deliver a stale or partly reset payload.
 
-Modes are func and shift. In shift, scan_en and scan_mode are 1 and both clocks run at 100 MHz. Eight
+Modes are func and shift. In shift, scan_en and scan_mode are 1 and both clocks run at 100 MHz.
+Functional mode holds scan_en at 0, and shift mode times it as an input with 4 ns of the 10 ns period
+against both clocks, so that its buffered tree to every SE pin and test enable meets the shift
+budget and the hold check. Eight
 scan chains each hold flops of one clock only: seven for clk and one for pclk. Clock gates
 (spmv_clock_gate on ICGx1_ASAP7_75t_R) gate each lane, the header store and the register file, with
 scan_en on the test enable. Every gate's enable includes its domain's synchronized reset, because a
@@ -337,7 +340,9 @@ Memories
 
 All ten memories are the kit's fakeram7_256x32 (8.36 x 42.0 um, single port, pins on one long side on
 M4, typical timing only, 218 ps from clock to output). Eight are the x banks and two the result
-buffers, each behind spmv_sram_256x32. The kit's behavioural model ORs a write into the old word and
+buffers, each behind spmv_sram_256x32. Because the macro has a typical view only, the constraints
+derate it by 10% at every corner, and every slack on a path through an SRAM is an estimate, as are
+power and IR drop. The kit's behavioural model ORs a write into the old word and
 returns X after a cycle without a read, so the project simulates with its own model, which writes
 plainly. No logic uses rd_out except in the cycle after a read.
 
