@@ -42,9 +42,9 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
 picture: $(FLOW_DIR)/place.def
 	python3 flow/placement_map.py $< runs/placement.png 600
 
-# Routed layout from the GDS
-layout_picture: $(FLOW_DIR)/final.gds
-	$(PYTHON_EXE) flow/layout_picture.py $< runs/layout.png 1000
+# Labelled picture of the routed block by unit, from the final DEF (written with final.odb)
+layout_picture: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_DIR)/final.def runs/layout.png 900
 
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
 # and the project's own checks on the same build. A sign-off run renews runs/signoff.csv; a release

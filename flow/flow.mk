@@ -103,33 +103,40 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	@cat $(FLOW_LOG)/$(notdir $@).time
 gds: $(FLOW_DIR)/final.gds
 
-# Hand-off views, each from the final database in a session of its own
+# Hand-off views, each from the final database in a session of its own. The kit has one set of
+# extraction rules, so one SPEF serves every corner.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow typical fast
+VIEW_SCRIPTS = flow/views.tcl $(FLOW_COMMON)
 RUN_VIEW = $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/$(notdir $@).log flow/views.tcl
 
 $(VIEWS_DIR)/mealhada_spmv.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(VIEWS_DIR)/mealhada_spmv.v: $(FLOW_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/mealhada_spmv.v: $(FLOW_DIR)/final.odb $(VIEW_SCRIPTS)
 	VIEW=netlist $(RUN_VIEW)
-$(VIEWS_DIR)/mealhada_spmv.lef: $(FLOW_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/mealhada_spmv.lef: $(FLOW_DIR)/final.odb $(VIEW_SCRIPTS)
 	VIEW=lef $(RUN_VIEW)
-$(VIEWS_DIR)/mealhada_spmv.spef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SDC)
+$(VIEWS_DIR)/mealhada_spmv.spef: $(FLOW_DIR)/final.odb $(VIEW_SCRIPTS) $(FLOW_SDC)
 	VIEW=spef $(RUN_VIEW)
+
+# The netlist without scan is the synthesized one, before the flop swap and the chains
+$(VIEWS_DIR)/mealhada_spmv_noscan.v: $(FLOW_DIR)/synth.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # The timing model's SDC leaves out the driving cell, which would be counted into every arc
 $(VIEWS_DIR)/mealhada_spmv_model.sdc: flow/func.sdc
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS_DIR)/mealhada_spmv_%.lib: $(VIEWS_DIR)/mealhada_spmv.spef $(VIEWS_DIR)/mealhada_spmv_model.sdc flow/views.tcl
+$(VIEWS_DIR)/mealhada_spmv_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/mealhada_spmv.spef $(VIEWS_DIR)/mealhada_spmv_model.sdc $(VIEW_SCRIPTS) $(FLOW_LIB_STAMP)
 	VIEW=liberty CORNER=$* $(RUN_VIEW)
 
 $(VIEWS_DIR)/%.sdc: flow/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-netlist: $(VIEWS_DIR)/mealhada_spmv.v
+netlist: $(VIEWS_DIR)/mealhada_spmv.v $(VIEWS_DIR)/mealhada_spmv_noscan.v
 lef: $(VIEWS_DIR)/mealhada_spmv.lef
 spef: $(VIEWS_DIR)/mealhada_spmv.spef
 lib: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mealhada_spmv_$(corner).lib)

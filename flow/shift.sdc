@@ -61,10 +61,13 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # The receiving flop may sample either edge of a crossing, so hold has no meaning there.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# scan_en is timed against clk at the clk flops and against pclk at the pclk chain. Its delay
-# against one clock at the other clock's flops is no crossing, so those two paths are false.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+
+# scan_en into both domains
+# scan_en is timed against clk and pclk, and each reference also reaches the other domain's flops.
+# Its setup bound is the tester's 4 ns plus the functional crossing's 1,111 ps, as for the resets;
+# hold is checked in each domain against its own clock.
+set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets into the other domain's synchronizer
 # rst_n and presetn also feed a synchronizer in the other clock's domain, for which they are

@@ -5,17 +5,91 @@ set views_dir $flow_dir/views
 file mkdir $views_dir
 set view $::env(VIEW)
 
+# M7 obstruction of the abstract: one strip of wire width on each of the block's own M7 tracks,
+# found from the reserved tracks that the floorplan blocked. The reserved tracks stay open, so the
+# top level can route its buses on them at the normal spacing.
+proc m7_block_tracks {} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set reserved {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  if {[llength $reserved] != ([llength $tracks] + 2) / 3} {
+    flow_error "found [llength $reserved] reserved M7 tracks of [llength $tracks], expected every third"
+  }
+  set free {}
+  foreach x $tracks {
+    if {$x ni $reserved} {
+      lappend free $x
+    }
+  }
+  return $free
+}
+
+proc m7_obstruction_lines {} {
+  set block [ord::get_db_block]
+  set half_width [expr {[[[ord::get_db_tech] findLayer M7] getWidth] / 2}]
+  set die [$block getDieArea]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set lines [list "    LAYER M7 ;"]
+  foreach x [m7_block_tracks] {
+    set left [expr {max([$die xMin], $x - $half_width) / $micron}]
+    set right [expr {min([$die xMax], $x + $half_width) / $micron}]
+    lappend lines [format "     RECT  %.4f %.4f %.4f %.4f ;" $left [expr {[$die yMin] / $micron}] $right [expr {[$die yMax] / $micron}]]
+  }
+  return $lines
+}
+
 switch $view {
   netlist {
     read_db $flow_dir/final.odb
     write_verilog $views_dir/mealhada_spmv.v
   }
   lef {
+    # The tool covers every occupied layer with one rectangle. M7 gets its track strips instead,
+    # and M9 keeps only the supply pins, where the top level's grid lands.
     read_db $flow_dir/final.odb
-    write_abstract_lef -bloat_occupied_layers $views_dir/mealhada_spmv.lef
+    set full $views_dir/mealhada_spmv.lef.full
+    write_abstract_lef -bloat_occupied_layers $full
+    set stream [open $full]
+    set text [split [read $stream] \n]
+    close $stream
+    file delete $full
+    set out {}
+    set in_obstructions 0
+    set layer ""
+    set replaced 0
+    foreach line $text {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstructions 1
+      } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+        set in_obstructions 0
+      } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        if {$layer eq "M7"} {
+          lappend out {*}[m7_obstruction_lines]
+          incr replaced
+        }
+        if {$layer in {M7 M9}} continue
+      } elseif {$in_obstructions && $layer in {M7 M9}} {
+        continue
+      }
+      lappend out $line
+    }
+    if {$replaced != 1} {
+      flow_error "the abstract had $replaced M7 obstructions to replace, expected one"
+    }
+    set stream [open $views_dir/mealhada_spmv.lef.new w]
+    puts -nonewline $stream [join $out \n]
+    close $stream
+    file rename -force $views_dir/mealhada_spmv.lef.new $views_dir/mealhada_spmv.lef
   }
   spef {
-    # Extraction with the kit's one set of rules, read into both corners for the report
+    # The kit has one set of extraction rules, so this one SPEF serves every corner. It is read
+    # into the slow and fast corners for the flow's own report.
     open_stage final {slow fast} 1
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X

@@ -40,6 +40,7 @@ step floorplan env FLOW_DIR="$flow_dir" PLACED_DB="$flow_dir/final.odb" \
 step scan_shift tests/own/scan_shift.sh "$flow_dir/final.odb" "$flow_dir/scan_chains.txt"
 step four_state tests/own/four_state.sh "$flow_dir/views/mealhada_spmv.v"
 step slvt_share python3 tests/own/slvt_share.py "$flow_dir/final.def"
+step views tests/own/views_readback.sh "$flow_dir"
 
 echo "signoff: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
