@@ -357,8 +357,8 @@ The kit has one set of extraction rules, with a single process corner, so one SP
 corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 06 is the
 same file apart from the date line. The Liberty corners differ in their cells only.
 
-The SDC files source the sign-off helper that places each port budget at the mean clock arrival
-(at_mean_arrival), so they read only where that helper is installed. At the top level the Liberty
+The SDC files source the signoff command's sdc.tcl, which places each port budget at the mean clock arrival
+(at_mean_arrival), so they read only where that command is installed. At the top level the Liberty
 view carries the same port timing.
 
 Read-back
@@ -471,6 +471,6 @@ Open items
   two-corner timing saw -4.5 ps. Run 06's final database was taken from the route without the hold
   ECO. Run 07 repairs hold with larger margins and has the ECO in its chain.
 - The Liberty view has no early clock-to-output (see the read-back comparison).
-- The SDC views depend on the sign-off helper for at_mean_arrival.
+- The SDC views depend on the signoff command's sdc.tcl for at_mean_arrival.
 - From run 07 on, scan_en is timed in shift mode, and the top level must meet its 4 ns budget. On
   run 06's layout that timing shows -14.7 ps of hold at FF.
