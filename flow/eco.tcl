@@ -1,69 +1,215 @@
-# Hold ECO on the routed database, one mode a session, with extracted parasitics at both corners.
-# Cells on failing hold paths move from LVT to their RVT twins, which have the same footprint
-# and pins, so no wire changes and the routing stays as the router left it.
+# Timing ECO on the routed database, one mode a session: hold buffers and setup repair with
+# extracted parasitics at both corners, then incremental routing of the nets that changed
 
 source flow/flow_common.tcl
 set mode $::env(ECO_MODE)
+set tag $::env(ECO_OUT)
+
+# Extraction
+# extract_parasitics rewrites the wires that it reads and drops the router's patches, so the
+# input is extracted by a session of its own (this script with ECO_EXTRACT set) and its routing
+# stays as the router left it.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/${tag}_before.spef
+  exit
+}
+set in_db $flow_dir/$::env(ECO_IN).odb
+set out_db $flow_dir/$::env(ECO_OUT).odb
+file mkdir $flow_dir/logs $flow_dir/reports
+set ::env(ECO_EXTRACT) $in_db
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $flow_dir/logs/${tag}_extract.log [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
 set ::clock_tree_built 1
 read_timing_views {slow fast}
-read_db $flow_dir/$::env(ECO_IN).odb
+read_db $in_db
 set_parasitics_model
+apply_dont_use
 read_constraints $mode
 set_propagated_clock [all_clocks]
 
-# Extraction
 # Each corner reads the SPEF by its own read_spef, since one read annotates the first corner only.
-set spef $flow_dir/eco_$mode.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/${tag}_before.spef
+}
+write_timing_reports ${tag}_before
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# Nothing to mend
+# The hold target covers the gap between this session, with both corners loaded, and sign-off,
+# which times one corner a session. Repairs aim 5 ps above it: on run 06 a repair to 5 ps read
+# 4.7 ps once extracted after routing, and a result under the target would make the next session
+# of the same mode repair and route again.
+set hold_target 5
+set hold_margin 10
+set setup_margin 5
+if {$setup_before >= 0 && $hold_before >= $hold_target} {
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, at least the %d ps hold target, nothing to mend; %s is %s unchanged" \
+    $mode $setup_before $hold_before $hold_target [file tail $out_db] [file tail $in_db]]
+  file copy -force $in_db $out_db.new
+  file rename -force $out_db.new $out_db
+  exit
+}
+
+# Cells and connections before the repair
+set block [ord::get_db_block]
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# Repair
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization 75
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 75
+
+# Legalisation
+# Cells that the repair left as they were are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Changed cells and nets
+set added 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    incr added
+  } else {
+    lassign [dict get $placed $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+# Shift repairs that reach a functional pin
+# A buffer in front of scan pins (SI, SE) alone changes shift timing only, since functional mode
+# holds scan_en at 0. Anything else also moves functional timing, which the functional session
+# after shift then checks again.
+if {$mode eq "shift"} {
+  set functional_loads 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] ni {SI SE} && [dict exists $placed [[$load getInst] getName]]} {
+          incr functional_loads
+        }
+      }
+    }
+  }
+  puts "ECO $mode: new cells drive $functional_loads pins other than scan pins"
+}
+set removed [expr {[dict size $placed] + $added - [llength [$block getInsts]]}]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+
+# The wires of every changed net are removed, so that the router routes it again
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "ECO %s: %d cells added, %d resized, %d removed, %d nets to route again" \
+  $mode $added $resized $removed [dict size $changed]]
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${tag}.congestion.rpt
+
+# Fill
+set fill_cells {}
+foreach flavour $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supplies
+
+# Detailed route
+# The router keeps every net that still has wires through its first three iterations and
+# routes only the nets without, and later iterations mend markers wherever they lie.
+set drc_report $flow_dir/reports/${tag}.drc.rpt
+if {[catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]} {
+  write_db $out_db.failed
+  flow_error "the ECO route of $mode mode stopped: $message"
+}
+set markers [detailed_route_num_drvs]
+puts "ECO $mode: $markers router markers"
+if {$markers > 0} {
+  write_db $out_db.failed
+  flow_error "the ECO route of $mode mode left $markers markers, see $drc_report"
+}
+save_stage $::env(ECO_OUT)
+
+# Timing after the ECO
+# The database is saved first, since this extraction changes the wires in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+write_spef $flow_dir/${tag}_after.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $flow_dir/${tag}_after.spef
 }
-write_timing_reports eco_${mode}_before
-puts [format "ECO %s: setup %.1f ps, hold %.1f ps before" $mode \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-# Threshold swaps
-# A cell is slowed only where its own setup slack keeps this margin.
-set setup_margin 60
-set swapped {}
-for {set round 0} {$round < 10} {incr round} {
-  # Path objects go stale at the next timing query, so the pins are read by name first
-  set paths {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    set names {}
-    foreach pin [[$end path] pins] {
-      lappend names [get_full_name $pin]
-    }
-    lappend paths $names
-  }
-  if {![llength $paths]} break
-  set swaps 0
-  foreach names $paths {
-    foreach pin_name $names {
-      set pin [get_pins -quiet $pin_name]
-      if {![llength $pin] || [get_property $pin direction] ne "output"} continue
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      if {[dict exists $swapped $name]} continue
-      set master [get_property $inst ref_name]
-      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} continue
-      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
-      if {![llength $twin]} continue
-      if {[get_property $pin slack_max] < $setup_margin} continue
-      replace_cell $inst [lindex $twin 0]
-      dict set swapped $name $master
-      incr swaps
-      break
-    }
-  }
-  puts [format "ECO %s round %d: %d cells swapped, hold %.1f ps" $mode $round $swaps \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {$swaps == 0} break
+write_timing_reports ${tag}_after
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO %s: %d cells added, %d resized, %d nets routed again, %d markers; setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+  $mode $added $resized [dict size $changed] $markers $setup_before $setup_after $hold_before $hold_after]
+# A shortfall here is reported, not fatal: the next session of this mode repairs it again, and
+# sign-off judges the final database.
+if {$setup_after < 0 || $hold_after < $hold_target} {
+  puts [format "ECO %s: WARNING timing short after the ECO: setup %.1f ps, hold %.1f ps against a target of %d ps" \
+    $mode $setup_after $hold_after $hold_target]
 }
-
-puts [format "ECO %s: %d cells swapped to RVT, setup %.1f ps, hold %.1f ps after" $mode [dict size $swapped] \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-write_timing_reports eco_${mode}_after
-save_stage $::env(ECO_OUT)

@@ -88,11 +88,16 @@ $(FLOW_DIR)/global_route.odb: $(call flow_hash,flow/global_route.tcl flow/global
 global_route: $(FLOW_DIR)/global_route.odb
 $(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
 
-# Hold ECO on the routed database by threshold swaps, in functional and then in shift mode
+# Timing ECO on the routed database, with new cells and incremental routing: functional mode, then
+# shift mode, then functional mode again, which re-times what the shift repairs changed. A session
+# that finds nothing to mend copies its input.
 $(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
 	@mkdir -p $(FLOW_LOG)
 	ECO_MODE=func ECO_IN=route ECO_OUT=eco_func /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_func.time $(OPENROAD) -log $(FLOW_LOG)/eco_func.log flow/eco.tcl
-	ECO_MODE=shift ECO_IN=eco_func ECO_OUT=eco $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/eco_shift.log flow/eco.tcl
+	@cat $(FLOW_LOG)/eco_func.time
+	ECO_MODE=shift ECO_IN=eco_func ECO_OUT=eco_shift /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_shift.time $(OPENROAD) -log $(FLOW_LOG)/eco_shift.log flow/eco.tcl
+	@cat $(FLOW_LOG)/eco_shift.time
+	ECO_MODE=func ECO_IN=eco_shift ECO_OUT=eco $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/eco.log flow/eco.tcl
 	@cat $(FLOW_LOG)/$(notdir $@).time
 eco: $(FLOW_DIR)/eco.odb
 $(eval $(call openroad_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_SDC)))

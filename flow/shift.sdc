@@ -37,13 +37,11 @@ set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 4000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
-# scan_en, 40% of the shift period in both domains
+# scan_en, 40% of the shift period
 # It is left free here, unlike in functional mode, so that its tree to every SE pin and clock-gate
-# test enable is timed and buffered against the shift budget of each clock.
+# test enable is timed and buffered against the shift budget.
 set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$pclk_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 
 # pclk ports, 40% of the shift period
 set pclk_inputs [get_ports {presetn s_apb_paddr[*] s_apb_psel s_apb_penable s_apb_pwrite s_apb_pwdata[*] scan_in[7]}]
@@ -62,12 +60,11 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# scan_en into both domains
-# scan_en is timed against clk and pclk, and each reference also reaches the other domain's flops.
-# Its setup bound is the tester's 4 ns plus the functional crossing's 1,111 ps, as for the resets;
-# hold is checked in each domain against its own clock.
-set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
-set_max_delay 5111 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+# scan_en into the pclk chain
+# The tester drives scan_en against clk, and the same net reaches the pclk chain and the register
+# file's clock gate. Those endpoints get the shift period that the clk flops get, in place of the
+# functional crossing's bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets into the other domain's synchronizer
 # rst_n and presetn also feed a synchronizer in the other clock's domain, for which they are
