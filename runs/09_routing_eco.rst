@@ -1,8 +1,8 @@
-Run 09: a routing ECO on run 06's routed database
+Run 06e: a routing ECO on run 06's routed database
 ===================================================
 
-This run tests the rewritten ECO stage (flow/eco.tcl, the working tree after 0bb5a22) on run 06's
-routed database, ECO test. The stage now mends timing on the routed block with new cells (hold
+This run tests the rewritten ECO stage (flow/eco.tcl as committed in 9e8f917, with the repair margin
+at 5 ps) on run 06's routed database. The stage now mends timing on the routed block with new cells (hold
 buffers, and setup repair if setup fails), legalizes only those cells, removes the wires of the nets
 that changed and routes them again. It replaces the threshold swaps of run 06's record.
 
@@ -138,8 +138,12 @@ of e9e3e3c, which times scan_en, and with it run 06's database misses by far in 
 The setup miss is the scan_en tree, a chain of 26 repair buffers (load_slew and wire cells) ahead
 of the SE pins, against the 5,111 ps bound. The worst hold path runs from scan_en to u_cdc.u_presetn_sync.u_stage1. An ECO
 cannot mend the chain, and the setup repair stopped on the global routes of one of its nets, so the
-shift session fails on this database. A database from the flow that repairs scan_en before routing
-has not been tried.
+shift session fails on this database. The 5,111 ps bound was wrong for the clk flops, since it
+replaced their 10 ns shift check. In 9e8f917 the shift SDC times scan_en against clk alone and bounds
+only the pclk chain by one shift period. With that SDC, signoff's slack check on run 06's final
+database passes shift setup, and leaves 7 SE pins short of hold by up to 14.8 ps at FF, which the
+flow's shift-mode hold repair at the clock tree and global route now covers. A shift session of the
+ECO has not reached routing.
 
 What was not run
 ----------------

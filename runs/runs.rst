@@ -77,3 +77,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 12,384 (8,873 cells, 3,511 macros)
      - 08_routed_signoff.rst
+   * - 06e
+     - 9e8f917 (ECO stage, repair margin 5 ps) on run 06's routed database
+     - routing ECO, functional mode; shift stopped on RSZ-0074 with the SDC of e9e3e3c
+     - +59.1 (flow, extracted, SS and FF)
+     - 0
+     - +4.7 (flow, func)
+     - incremental, 10 nets
+     - router 0
+     - 12,494 (design area)
+     - 09_routing_eco.rst
