@@ -27,6 +27,10 @@ verdict, a time-out) fails. Work files go to build/own.
    * - scan_shift.sh
      - full scan in eight chains of one clock each, shifting at 100 MHz
      - a stitched netlist or database, and the flow's chain description
+   * - views_readback.sh
+     - every hand-off view reads back in the tool that consumes it, and the Liberty abstract agrees
+       with the netlist and SPEF
+     - the views folder of a flow build
 
 Cell models
 -----------
@@ -158,6 +162,27 @@ the description (the simulation sees only the ends, and tests/flow/check_floorpl
 structure), hold timing of the shift (the sign-off command times mode shift), and both clocks running
 at once, which in a zero-delay simulation cannot differ from the two phases because no chain mixes the
 clocks.
+
+View read-back
+--------------
+
+tests/own/views_readback.sh takes a flow folder and reads each view of its views folder back once.
+KLayout reads the GDS (one top cell, the die's bounding box, every M7 shape under the LEF's M7
+obstructions, every M9 shape on a supply pin). OpenROAD reads the LEF with the kit's technology LEF
+(class BLOCK, the die's size, signal pins on M4 and M5, supply pins alone on M9, M1 to M6 and M8
+obstructed, an open M7 track every 0.192 um) and links both netlists (the same 9,933 flops, scan
+and plain, and ten SRAMs). The LEF, both netlists and the three Liberty files must name the same
+652 signal pins. OpenSTA times each Liberty corner as a cell in a generated wrapper and the final
+netlist with the SPEF at each corner, which must annotate every driven net. It then compares the
+abstract with the netlist on the latest clk to m_res_tdata[0] arrival and on the latest and earliest
+s_mat_tdata[0] arrival that meet setup and hold, within 5 ps plus 10% of the clock insertion delay,
+because the abstract carries no on-chip variation on the block's tree. A session that stops before
+its last line counts as a failure. The script ends with READBACK PASS or READBACK FAIL and the count.
+
+It was seen to fail on a LEF cut at 50 kB (OpenROAD's parser stops, and eight checks fail) and on a
+SPEF with one net removed (three annotation checks fail). Not checked: the early clock-to-output of
+the abstract, which has late tables only (printed as a note), and the constraints at the typical
+corner.
 
 Planted faults
 --------------
