@@ -109,7 +109,10 @@ write_timing_reports cts_tree
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 70
-repair_timing -hold -hold_margin 15 -max_utilization 70
+# Hold is repaired to the 20 ps of global route already here, because repair on global-route
+# parasitics is slow: with 15 ps here, global route found 5,344 endpoints under 20 ps, and its
+# repair had not finished its first pass after 35 minutes.
+repair_timing -hold -hold_margin 20 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement

@@ -4,7 +4,7 @@
 source flow/flow_common.tcl
 open_stage cts {slow fast} 1 shift
 
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_timing -hold -hold_margin 20 -max_utilization 70
 detailed_placement
 check_placement
 global_connect

@@ -67,11 +67,12 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command that .ci/run calls: model checks, unit benches, the top bench with coverage and mutants, the flow through placement with the floorplan and scan checks, and the early sign-off on the placed database |
-| `make signoff` | every stage to GDS and the hand-off views, the `signoff` run on the routed block, and the project's own checks on the same build |
+| `make signoff` | every stage to GDS and the hand-off views, the `signoff` run with --record on the routed block, and the project's own checks on the same build |
+| `make release` | as `make signoff`, with `signoff run --release`, which compares the figures with runs/signoff.csv and allows no open item |
 | `make bench` | the top testbench on the RTL, all twelve runs |
 | `make function` | signoff's function group: bench, coverage and mutants |
-| `make synth floorplan pdn place cts global_route route final gds` | the flow stages, each saving a database under build/flow |
-| `make eco` | the hold ECO by threshold swaps on the routed database (outside the chain to final) |
+| `make synth floorplan pdn place cts global_route route eco final gds` | the flow stages, each saving a database under build/flow |
+| `make eco` | the timing ECO on the routed database (hold buffers and setup repair, incremental routing), in the chain to final |
 | `make layout_picture` | runs/layout.png from the final DEF (flow/layout_picture.py) |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), the final netlist and the netlist without scan, SPEF and SDC under build/flow/views |
 | `make cases` | regenerates tests/cases from the reference model |
