@@ -7,8 +7,15 @@ registers are specified in the interface description, and the behaviour in the s
 
 Every figure below comes from run 06 (commit 56fbaa5, runs/08_routed_signoff.rst) and names its
 source: the whole ``signoff run`` on that database (runs/signoff.csv), or OpenSTA on the views that
-``make views`` builds from it, as read by tests/own/views_readback.sh. Run 07 will replace them, and
-each topic keeps its figures in one table so that they can be updated in place.
+``make views`` builds from it, as read by tests/own/views_readback.sh. Each topic keeps its figures in
+one table so that they can be updated in place.
+
+Run 07 (commit 40bb4f6, runs/10_closure_run.rst) is the signed-off build, and its tables have not
+been carried over here yet. Its main figures differ from run 06's: setup +48.5 ps at SS, hold +9.8,
++14.4 and +11.5 ps at SS, TT and FF, 70,360 placed cells, 65.2 mW on the workload and 1.11% of static
+IR drop (both estimates), clk port skew 33.3 ps at SS, and the same outline, pins and chains. Its
+read-back of every view passed, with scan_en at 4,182.5 ps of setup and 33.7 ps of hold slack at FF
+in shift mode.
 
 Outline and placement
 ---------------------

@@ -87,3 +87,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0
      - 12,494 (design area)
      - 09_routing_eco.rst
+   * - 07
+     - 40bb4f6 (make signoff, sign-off step at e28f7da)
+     - GDS, views, SIGNOFF PASS with --record, own checks pass
+     - +48.5 (sign-off, routed)
+     - 0
+     - +9.8 (sign-off, SS; +11.5 at FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 12,979 (9,468 cells, 3,511 macros)
+     - 10_closure_run.rst
