@@ -50,7 +50,9 @@ set setup_margin 5
 if {$setup_before >= 0 && $hold_before >= $hold_target} {
   puts [format "ECO %s: setup %.1f ps, hold %.1f ps, at least the %d ps hold target, nothing to mend; %s is %s unchanged" \
     $mode $setup_before $hold_before $hold_target [file tail $out_db] [file tail $in_db]]
+  # file copy keeps the input's date, which would leave the copy older than its inputs' hashes
   file copy -force $in_db $out_db.new
+  file mtime $out_db.new [clock seconds]
   file rename -force $out_db.new $out_db
   exit
 }

@@ -209,5 +209,10 @@ Not checked
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
 - The ECO stage found nothing to mend in either mode, so its routing round did not run in this
   build. It is shown on run 06's database in run 06e.
-- The run was not from an empty build folder throughout (start 3b kept start 3a's first stages), and
-  no release run (`make release`) was made.
+- The run was not from an empty build folder throughout (start 3b kept start 3a's first stages).
+- A release run (`make release` in a clean checkout of b243efc on the same build folder) was started
+  and stopped within a minute: make began the ECO stage again, because the ECO's unchanged copy kept
+  route.odb's date and so read as older than its inputs' hashes, which would have rebuilt the ECO,
+  final, GDS and views before sign-off. flow/eco.tcl now dates the copy when it writes it. The release
+  run has not been made, and the fix, which does not change any database's content, was not run in
+  a build.
