@@ -88,8 +88,10 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the 
 | `make cases` | regenerates tests/cases from the reference model |
 
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
-simulation through every chain, a four-state Icarus run after reset, the SLVT share, and the floorplan
-and scan targets (doc/own_checks.rst, tests/flow/check_floorplan.tcl).
+simulation through every chain, a four-state Icarus run after reset, the SLVT share, the floorplan
+and scan targets, and the read-back of every hand-off view (doc/own_checks.rst,
+tests/flow/check_floorplan.tcl, tests/own/views_readback.sh). All but the read-back have a planted fault in the
+sign-off configuration, which the signoff command's faults check applies.
 
 Documents: doc/spec.rst (the specification), doc/interface.rst (ports and registers),
 doc/design_review.rst, doc/verification.rst (the test plan), doc/model.rst, doc/own_checks.rst and
