@@ -216,3 +216,14 @@ Not checked
   final, GDS and views before sign-off. flow/eco.tcl now dates the copy when it writes it. The release
   run has not been made, and the fix, which does not change any database's content, was not run in
   a build.
+
+Release bars on the same build
+------------------------------
+
+At the end of the session `signoff run --release -j 8` ran on run 07's build from a clean checkout
+of b243efc, without a rebuild and without the own checks, while CI ran beside it. It is not the
+release run, which is `make release`::
+
+    PASS  faults       4 of 4 items passed, 507 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mealhada_spmv: 30 passed; not applicable: frozen, antenna, rebuilt, levels

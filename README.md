@@ -66,7 +66,9 @@ runs/runs.rst has the table of runs and a record of each.
 
 Release 1.0 is to be made by `make release` (signoff run --release, which compares the figures with
 runs/signoff.csv of run 07 and allows no open item) on a clean checkout. It has not been run, so
-there is no release 1.0 yet. The figures above are those that it would be compared with.
+there is no release 1.0 yet. The figures above are those that it would be compared with. The
+release bars alone (`signoff run --release` on run 07's build, without a rebuild) gave SIGNOFF PASS,
+30 checks passed with the record's 21 figures matched (runs/10_closure_run.rst).
 
 ## Using the repository
 
