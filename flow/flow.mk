@@ -1,7 +1,9 @@
 # Physical flow: make synth, floorplan, pdn, place, cts, global_route, route, final, gds, views
 
 FLOW_DIR ?= build/flow
-THREADS ?= 8
+# One thread count for every stage, so that a rebuild gives the same layout: detailed routing and
+# placement depend on it. Not taken from the machine; a run at another count is another layout.
+THREADS = 14
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 CLOCK_PERIOD_PS ?= 1111
 RTL_FILES ?= $(shell python3 flow/rtl_files.py files)
@@ -130,16 +132,18 @@ $(VIEWS_DIR)/mealhada_spmv_noscan.v: $(FLOW_DIR)/synth.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The timing model's SDC leaves out the driving cell, which would be counted into every arc
-$(VIEWS_DIR)/mealhada_spmv_model.sdc: flow/func.sdc
-	@mkdir -p $(VIEWS_DIR)
+# Hand-off SDC of each mode, and the timing model's SDC, which leaves out the driving cell (it would
+# be counted into every arc). Each is read on the final netlist and written back by the timer, so
+# that it stands alone, with the port budgets' reference pins resolved.
+$(FLOW_DIR)/model_source.sdc: flow/func.sdc
 	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_DIR)/mealhada_spmv_model.sdc: $(FLOW_DIR)/model_source.sdc $(FLOW_DIR)/final.odb $(VIEWS_DIR)/mealhada_spmv.spef $(VIEW_SCRIPTS) $(FLOW_LIB_STAMP)
+	VIEW=sdc SDC_IN=$< SDC_SOURCE='flow/func.sdc, without set_driving_cell,' SDC_OUT=$(notdir $@) $(RUN_VIEW)
 $(VIEWS_DIR)/mealhada_spmv_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/mealhada_spmv.spef $(VIEWS_DIR)/mealhada_spmv_model.sdc $(VIEW_SCRIPTS) $(FLOW_LIB_STAMP)
 	VIEW=liberty CORNER=$* $(RUN_VIEW)
 
-$(VIEWS_DIR)/%.sdc: flow/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: flow/%.sdc $(FLOW_DIR)/final.odb $(VIEWS_DIR)/mealhada_spmv.spef $(VIEW_SCRIPTS) $(FLOW_LIB_STAMP)
+	VIEW=sdc SDC_IN=$< SDC_SOURCE=$< SDC_OUT=$(notdir $@) $(RUN_VIEW)
 
 netlist: $(VIEWS_DIR)/mealhada_spmv.v $(VIEWS_DIR)/mealhada_spmv_noscan.v
 lef: $(VIEWS_DIR)/mealhada_spmv.lef

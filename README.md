@@ -89,6 +89,13 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the 
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), the final netlist and the netlist without scan, SPEF and SDC under build/flow/views |
 | `make cases` | regenerates tests/cases from the reference model |
 
+Every OpenROAD stage runs with 14 threads, fixed in flow/flow.mk (THREADS) and not taken from the
+machine, since placement and detailed routing depend on the thread count: a build at another count
+is another layout, and its figures would not match runs/signoff.csv. A full build needs a machine
+with 14 cores or more to run at the recorded speed (fewer cores give the same layout, more slowly)
+and at least 32 GB of memory: detailed routing peaked at 27.3 GB in run 07 (runs/10_closure_run.rst).
+Run 07 took about 2 hours from synthesis to the views, 59 minutes of it in detailed routing.
+
 The project's own checks stand beside `signoff` for what it does not measure: the scan shift
 simulation through every chain, a four-state Icarus run after reset, the SLVT share, the floorplan
 and scan targets, and the read-back of every hand-off view (doc/own_checks.rst,
