@@ -334,14 +334,15 @@ committed.
    * - Abstract
      - mealhada_spmv.lef
      - pins and obstructions as in the tables above
-   * - Timing
+   * - Timing, for planning
      - mealhada_spmv_slow.lib, _typical.lib, _fast.lib
-     - written by OpenSTA from the netlist with the SPEF and the functional SDC without its driving
-       cell, so that the port timing matches sign-off's without counting the port driver into every
-       arc
-   * - Netlist
+     - written by OpenSTA's write_timing_model from the netlist with the SPEF and the functional SDC
+       without its driving cell (which would be counted into every arc). A planning view, not a
+       sign-off view: see "The Liberty view is for planning" below
+   * - Netlist, for sign-off
      - mealhada_spmv.v
-     - the final netlist, with the scan chains, the clock tree, the repair buffers and the fillers
+     - the final netlist, with the scan chains, the clock tree, the repair buffers and the fillers.
+       With the SPEF, the view for top-level timing sign-off
    * - Netlist without scan
      - mealhada_spmv_noscan.v
      - the synthesized netlist before the scan flops are swapped in
@@ -349,8 +350,10 @@ committed.
      - mealhada_spmv.spef
      - extracted from the final layout with the kit's extraction rules
    * - Constraints
-     - func.sdc, shift.sdc
-     - the block's constraints by mode, in ps and fF
+     - func.sdc, shift.sdc, mealhada_spmv_model.sdc
+     - the block's constraints by mode, in ps and fF, and the constraints that the timing model was
+       written with. Each stands alone: the flow reads its own SDC on the final netlist with the
+       SPEF at the slow corner, and OpenSTA's write_sdc writes it back with every value resolved
 
 The netlist without scan has the same 652 ports as the final one and holds DFFHQNx1 flops where the
 final netlist has SDFHx1. It has no chains (scan_in is unused and scan_out is tied low, as in the
@@ -364,9 +367,34 @@ The kit has one set of extraction rules, with a single process corner, so one SP
 corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 06 is the
 same file apart from the date line. The Liberty corners differ in their cells only.
 
-The SDC files source the signoff command's sdc.tcl, which places each port budget at the mean clock arrival
-(at_mean_arrival), so they read only where that command is installed. At the top level the Liberty
-view carries the same port timing.
+The flow's own SDC (flow/func.sdc, flow/shift.sdc) places each port budget at the clock tree's
+mean arrival with a helper of the signoff command, which an integrator does not have. The SDC views
+do not need it: they are written by the timer after reading the flow's SDC on the final netlist, so
+each port delay names the register clock pin that the helper chose (-reference_pin), and clocks,
+uncertainties, case analysis, derates, loads, driving cells and exceptions appear with their values.
+The written reason for each exception stays in the flow's SDC, which each view's header names. The
+read-back loads each SDC view into an OpenSTA session that never sources the helper, checks that no
+line sources a file and that the helper is undefined after reading, and times every interface.
+
+The Liberty view is for planning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty abstract is a planning view: use it for floorplanning and early top-level timing, and
+time the block at top-level sign-off with the final netlist and the SPEF (flat, or the block's
+netlist read beside the top's). Two properties of OpenSTA's write_timing_model, read in its source
+(MakeTimingModel) and confirmed by the read-back figures, keep it from being a sign-off view:
+
+- Clock-to-output arcs come from the late analysis only. The earliest arrival at an output is
+  therefore too late in the model, which is optimistic for hold at the top, most where an output
+  is the AND of several flops (s_mat_tready and s_x_tready, which gate the flop with the
+  synchronized reset).
+- The model is built with the SDC's derates set aside, so its arcs carry no on-chip variation, and
+  its input setup and hold checks come out optimistic by about 5% of the paths they cover.
+
+No second, early Liberty was written: with the clock-to-output analysis fixed to the late side, a
+model from an early analysis would have the same fault. The read-back measures the model's error per
+interface and corner against the netlist with the SPEF, under the same constraints (table below);
+it is shown, not judged.
 
 Read-back
 ---------
@@ -395,89 +423,175 @@ with a FAIL line if a view can't be read or checks out wrong.
        the same SRAMs
    * - Liberty, three corners
      - OpenSTA, as a cell in a generated wrapper
-     - the cell and its arcs from clk and pclk, and four port figures (below)
+     - the cell and its arcs from clk and pclk, and four figures of each interface, whose error
+       against the netlist with the SPEF is measured (below), not judged
    * - SPEF
      - OpenSTA, on the final netlist at SS, TT and FF
      - every driver with a load has parasitics (the clock tree's dummy loads drive none)
    * - SDC
-     - OpenSTA, on the final netlist with the SPEF
-     - func.sdc at SS and FF and shift.sdc at SS and FF read without a warning, and the slack of each
-       interface (the table above)
+     - OpenSTA, on the final netlist with the SPEF, in sessions that never source the signoff
+       command's helper
+     - func.sdc at SS and FF, shift.sdc at SS and FF and mealhada_spmv_model.sdc at SS, TT and FF
+       stand alone (no line sources a file, the helper undefined after reading) and read without a
+       warning, and the slack of each interface (the table above)
 
 Every view has the same 652 signal pins. On the views that the current rules build from run 06's
 final database the script passes, with the figures in the tables of this note. A truncated LEF fails the LEF read (a parser error) and the GDS checks
 (no obstruction or pin covers the layout's M7 and M9 shapes). A SPEF without one net's parasitics
 fails the annotation check.
 
-The abstract is compared with the netlist and SPEF, both with the functional SDC without its driving
-cell, at m_res_tdata[0] (arrival from the clk edge at the pin) and s_mat_tdata[0] (the latest and
-earliest arrival that meet setup and hold). The tolerance is 10% of the insertion delay plus 5 ps,
-since the model counts the block's clock tree without its 5% on-chip variation on launch and capture.
+The Liberty abstract is measured against the final netlist with the SPEF, interface by interface,
+under the same constraints (the timing model's SDC; in the wrapper, zero port delays against clocks
+of zero latency at the block's pins). Each figure is against the edge of the interface's clock at the
+block's pin: the latest and earliest arrival at the interface's outputs, and the latest and earliest
+arrival at its inputs that still meets setup and hold. Paths from inputs straight to outputs (the
+APB's pslverr) are set aside. The error is positive where the abstract is optimistic: an output
+earlier for setup or later for hold, or an input window wider, than the netlist gives. Figures of
+run 07's final database, read back with the scripts of the commit that introduced this table (the
+release run's figures replace them in place).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 06), ps
-     - Abstract SS
-     - Netlist SS
-     - Abstract TT
-     - Netlist TT
-     - Abstract FF
-     - Netlist FF
-   * - clk to m_res_tdata[0], latest
-     - 372.8
-     - 377.5
-     - 274.6
-     - 279.2
-     - 218.1
-     - 222.9
-   * - clk to m_res_tdata[0], earliest
-     - 366.0
-     - 322.8
-     - 272.6
-     - 241.5
-     - 218.0
-     - 193.9
-   * - latest s_mat_tdata[0] arrival for setup
-     - 1133.5
-     - 1114.0
-     - 1140.2
-     - 1126.0
-     - 1139.6
-     - 1128.4
-   * - earliest s_mat_tdata[0] arrival for hold
-     - 133.8
-     - 151.4
-     - 115.8
-     - 129.3
-     - 107.6
-     - 118.4
+   * - Interface, figure
+     - SS: abstract / netlist (ps)
+     - Error SS
+     - TT: abstract / netlist
+     - Error TT
+     - FF: abstract / netlist
+     - Error FF
+   * - s_mat, latest output arrival (setup at the top)
+     - 508.8 / 535.1
+     - +26.3
+     - 369.4 / 388.7
+     - +19.3
+     - 289.8 / 305.1
+     - +15.3
+   * - s_mat, earliest output arrival (hold at the top)
+     - 506.2 / 400.2
+     - +106.0
+     - 366.5 / 295.4
+     - +71.1
+     - 285.6 / 234.4
+     - +51.2
+   * - s_mat, latest input arrival that meets setup
+     - 1025.1 / 1000.1
+     - +25.0
+     - 1059.8 / 1041.5
+     - +18.3
+     - 1078.0 / 1063.3
+     - +14.7
+   * - s_mat, earliest input arrival that meets hold
+     - 130.9 / 149.7
+     - +18.8
+     - 112.6 / 126.7
+     - +14.1
+     - 104.2 / 116.3
+     - +12.1
+   * - s_x, latest output arrival (setup at the top)
+     - 701.9 / 737.8
+     - +35.9
+     - 512.9 / 539.3
+     - +26.4
+     - 402.6 / 423.5
+     - +20.9
+   * - s_x, earliest output arrival (hold at the top)
+     - 696.2 / 436.3
+     - +259.9
+     - 500.6 / 319.3
+     - +181.3
+     - 388.6 / 250.7
+     - +137.9
+   * - s_x, latest input arrival that meets setup
+     - 910.6 / 881.3
+     - +29.3
+     - 964.1 / 942.3
+     - +21.8
+     - 993.9 / 976.4
+     - +17.5
+   * - s_x, earliest input arrival that meets hold
+     - 117.1 / 136.4
+     - +19.3
+     - 98.2 / 114.1
+     - +15.9
+     - 100.4 / 113.8
+     - +13.4
+   * - m_res, latest output arrival (setup at the top)
+     - 578.3 / 608.0
+     - +29.7
+     - 422.5 / 444.3
+     - +21.8
+     - 331.9 / 349.2
+     - +17.3
+   * - m_res, earliest output arrival (hold at the top)
+     - 351.9 / 320.3
+     - +31.6
+     - 262.7 / 239.8
+     - +22.9
+     - 210.2 / 192.7
+     - +17.5
+   * - m_res, latest input arrival that meets setup
+     - 873.7 / 842.3
+     - +31.4
+     - 952.7 / 930.0
+     - +22.7
+     - 995.5 / 977.8
+     - +17.7
+   * - m_res, earliest input arrival that meets hold
+     - 118.5 / 136.3
+     - +17.8
+     - 100.7 / 113.9
+     - +13.2
+     - 91.9 / 105.4
+     - +13.5
+   * - APB, latest output arrival (setup at the top)
+     - 447.8 / 470.6
+     - +22.8
+     - 315.1 / 331.2
+     - +16.1
+     - 240.8 / 253.2
+     - +12.4
+   * - APB, earliest output arrival (hold at the top)
+     - 248.3 / 219.3
+     - +29.0
+     - 176.0 / 156.4
+     - +19.6
+     - 135.1 / 120.7
+     - +14.4
+   * - APB, latest input arrival that meets setup
+     - 9151.2 / 9099.6
+     - +51.6
+     - 9394.9 / 9358.3
+     - +36.6
+     - 9529.3 / 9501.0
+     - +28.3
+   * - APB, earliest input arrival that meets hold
+     - 52.4 / 63.2
+     - +10.8
+     - 45.1 / 52.8
+     - +7.7
+     - 41.9 / 47.9
+     - +6.0
 
-The model has one clock-to-output table per arc, the late one, so its earliest clock-to-output is
-too late by up to 43 ps at SS and 24 ps at FF. Top-level hold checks on paths from the block's
-outputs must allow for that, or time those paths with the netlist and SPEF. The model's input
-checks are also up to 20 ps optimistic at SS and 11 ps at FF for setup, and 18 ps at SS and 11 ps
-at FF for hold.
+Every figure of the abstract is optimistic. The earliest output arrivals of s_mat_tready and
+s_x_tready are the largest errors (106 and 260 ps at SS): each of those outputs is the AND of a
+flop and the synchronized reset, and the model keeps only the late clock-to-output. The other
+errors, 6 to 52 ps, are mostly the on-chip variation that the model leaves out (5% on each side of
+the block's clock tree and paths). Top-level sign-off must therefore use the netlist with the SPEF.
 
 What sign-off left out
 ----------------------
 
-- drc judged 56 of 280 windows of the layout, and no other sample (--seed) was run. The 22,525
-  markers in the 15 rules that stock blocks break are not judged.
+- drc judged 56 of 280 windows of the layout, and no other sample (--seed) was run. The markers in
+  the 15 rules that stock blocks break are not judged.
 - SRAM timing comes from the kit's typical view at every corner, derated by 10% instead of 5%, so
   every path through an SRAM has an estimated slack.
 - SRAM power and the IR drop rest on the macro's abstract, so they are estimates.
-- ``make signoff`` has not yet run in one piece from a clean checkout.
 
 Open items
 ----------
 
-- The block is not signed off until ``make signoff`` passes from a clean checkout. Run 07, a new
-  closure run, is under way and will replace the figures of this note.
-- Hold is thin in run 06: +0.1 ps at FF in sign-off on the scan_in[4] path, where the flow's own
-  two-corner timing saw -4.5 ps. Run 06's final database was taken from the route without the hold
-  ECO. Run 07 repairs hold with larger margins and has the ECO in its chain.
-- The Liberty view has no early clock-to-output (see the read-back comparison).
-- The SDC views depend on the signoff command's sdc.tcl for at_mean_arrival.
-- From run 07 on, scan_en is timed in shift mode, and the top level must meet its 4 ns budget. On
-  run 06's layout that timing shows -14.7 ps of hold at FF.
+- The Liberty view is a planning view, optimistic in every measured figure (see the read-back
+  comparison); time the block at top-level sign-off with the netlist and the SPEF.
+- The tables above other than the abstract's error still carry run 06's figures; the release run's
+  figures replace them.

@@ -28,8 +28,8 @@ verdict, a time-out) fails. Work files go to build/own.
      - full scan in eight chains of one clock each, shifting at 100 MHz
      - a stitched netlist or database, and the flow's chain description
    * - views_readback.sh
-     - every hand-off view reads back in the tool that consumes it, and the Liberty abstract agrees
-       with the netlist and SPEF
+     - every hand-off view reads back in the tool that consumes it, the SDC views stand alone, and the
+       Liberty abstract's error against the netlist and SPEF is measured
      - the views folder of a flow build
 
 Cell models
@@ -173,16 +173,22 @@ obstructions, every M9 shape on a supply pin). OpenROAD reads the LEF with the k
 obstructed, an open M7 track every 0.192 um) and links both netlists (the same 9,933 flops, scan
 and plain, and ten SRAMs). The LEF, both netlists and the three Liberty files must name the same
 652 signal pins. OpenSTA times each Liberty corner as a cell in a generated wrapper and the final
-netlist with the SPEF at each corner, which must annotate every driven net. It then compares the
-abstract with the netlist on the latest clk to m_res_tdata[0] arrival and on the latest and earliest
-s_mat_tdata[0] arrival that meet setup and hold, within 5 ps plus 10% of the clock insertion delay,
-because the abstract carries no on-chip variation on the block's tree. A session that stops before
-its last line counts as a failure. The script ends with READBACK PASS or READBACK FAIL and the count.
+netlist with the SPEF at each corner, which must annotate every driven net. The three SDC views
+(func, shift and the timing model's) are read in OpenSTA sessions that never source the signoff
+command's SDC helper: each must have no line that sources a file, leave the helper undefined after
+reading, and raise no warning; the mode SDCs then give the slack of each interface at SS and FF.
+The script also measures the Liberty abstract against the netlist with the SPEF, interface by
+interface (s_mat, s_x, m_res, APB) and corner by corner: the latest and earliest arrival at the
+interface's outputs, and the latest and earliest input arrival that meets setup and hold, each
+against the interface clock's edge at the block's pin, with input-to-output paths set aside. These
+errors are printed (MODEL lines), not judged, since the Liberty is a planning view
+(doc/integration.rst); a missing figure fails. A session that stops before its last line counts as a
+failure. The script ends with READBACK PASS or READBACK FAIL and the count.
 
-It was seen to fail on a LEF cut at 50 kB (OpenROAD's parser stops, and eight checks fail) and on a
-SPEF with one net removed (three annotation checks fail). Not checked: the early clock-to-output of
-the abstract, which has late tables only (printed as a note), and the constraints at the typical
-corner.
+It was seen to fail on a LEF cut at 50 kB (OpenROAD's parser stops, and eight checks fail), on a
+SPEF with one net removed (three annotation checks fail), and on a func.sdc view with a line that
+sources the signoff command's helper added at its top (the stand-alone check fails). Not checked:
+the constraints at the typical corner, and the Liberty's accuracy, which is measured only.
 
 Planted faults
 --------------

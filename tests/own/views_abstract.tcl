@@ -62,8 +62,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_load 5 [get_ports {m_res_tdata[0]}]
-set_input_delay 0 -clock clk [get_ports {s_mat_tdata[0]}]
-set_output_delay 0 -clock clk [get_ports {m_res_tdata[0]}]
-print_figures lib.$corner [port_figures {m_res_tdata[0]} {s_mat_tdata[0]}]
+set_load 5 [all_outputs]
+dict for {name spec} $::interfaces {
+  lassign $spec clock inputs outputs
+  set_input_delay 0 -clock $clock [get_ports $inputs]
+  set_output_delay 0 -clock $clock [get_ports $outputs]
+}
+print_figures lib.$corner [interface_figures]
 finish

@@ -27,10 +27,7 @@ proc ::sta::sta_warn {args} {
   ::sta::sta_warn_unchecked {*}$args
 }
 set ::clock_tree_built 1
-if {[catch {read_sdc $views/$mode.sdc} message]} {
-  fail "$mode.sdc: not read ($message)"
-  finish
-}
+read_standalone_sdc $views/$mode.sdc
 check [expr {[llength $::sdc_warnings] == 0}] [string trim "$mode.sdc: read at $corner with [llength $::sdc_warnings] warnings [join $::sdc_warnings {; }]"]
 
 # Worst slack of the paths from each interface's inputs and to its outputs

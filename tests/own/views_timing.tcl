@@ -40,8 +40,8 @@ check [expr {$parsed && $missing == 0 && $partial == 0 && $unannotated == $missi
 
 # The timing model's own constraints, so that both sides see the same port budgets
 set ::clock_tree_built 1
-read_sdc $views/mealhada_spmv_model.sdc
+read_standalone_sdc $views/mealhada_spmv_model.sdc
 set worst [worst_slack -max]
 check [expr {$worst >= 0}] "netlist $corner: worst setup slack [format %.1f $worst] ps with the model's SDC"
-print_figures netlist.$corner [dict merge [port_figures {m_res_tdata[0]} {s_mat_tdata[0]}] [dict create clk_arrival [mean_clock_arrival clk] pclk_arrival [mean_clock_arrival pclk]]]
+print_figures netlist.$corner [dict merge [interface_figures] [dict create clk_arrival [register_clock_arrival clk] pclk_arrival [register_clock_arrival pclk]]]
 finish
