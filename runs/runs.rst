@@ -97,3 +97,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 12,979 (9,468 cells, 3,511 macros)
      - 10_closure_run.rst
+   * - 08
+     - 55123f6 (make release from an empty build folder, 14 threads from flow/flow.mk)
+     - GDS, views, SIGNOFF PASS with --release (record matched), own checks pass; release 1.0
+     - +48.5 (sign-off, routed)
+     - 0
+     - +9.8 (sign-off, SS; +11.5 at FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 12,979 (9,468 cells, 3,511 macros)
+     - 11_release_run.rst
