@@ -5,17 +5,12 @@ Mealhada-SPMV is delivered as a flat hard block, mealhada_spmv, for the 64 slice
 accelerator. This note gives what the top level needs to place, connect, time and power it. Ports and
 registers are specified in the interface description, and the behaviour in the specification.
 
-Every figure below comes from run 06 (commit 56fbaa5, runs/08_routed_signoff.rst) and names its
-source: the whole ``signoff run`` on that database (runs/signoff.csv), or OpenSTA on the views that
-``make views`` builds from it, as read by tests/own/views_readback.sh. Each topic keeps its figures in
-one table so that they can be updated in place.
-
-Run 07 (commit 40bb4f6, runs/10_closure_run.rst) is the signed-off build, and its tables have not
-been carried over here yet. Its main figures differ from run 06's: setup +48.5 ps at SS, hold +9.8,
-+14.4 and +11.5 ps at SS, TT and FF, 70,360 placed cells, 65.2 mW on the workload and 1.11% of static
-IR drop (both estimates), clk port skew 33.3 ps at SS, and the same outline, pins and chains. Its
-read-back of every view passed, with scan_en at 4,182.5 ps of setup and 33.7 ps of hold slack at FF
-in shift mode.
+Every figure below comes from run 08, the release run of release 1.0 (`make release` of commit
+55123f6 from an empty build folder, runs/11_release_run.rst), and names its source: the whole
+``signoff run --release`` on that build (report.json, whose recorded figures match runs/signoff.csv),
+or OpenSTA on the views that ``make views`` built in it, as read by tests/own/views_readback.sh. Each
+topic keeps its figures in one table so that they can be updated in place. Run 08's figures are
+those of run 07, the signed-off closure run, and so is its layout picture.
 
 Outline and placement
 ---------------------
@@ -24,7 +19,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (run 06)
+     - Value (run 08)
    * - Die
      - 191.808 x 137.160 um, long side east to west, origin at the south-west corner (LEF FOREIGN
        0 0, GDS top cell mealhada_spmv with its boundary on 235/0 at the die)
@@ -38,7 +33,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide at the die edge: M4 on the west and east edges, M5 on the south
-edge. Positions are pin centres along the edge, from the origin, in run 06's abstract.
+edge. Positions are pin centres along the edge, from the origin, in run 08's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +80,7 @@ the top level's M9 grid or bumps must land on. The abstract has no other M9 obst
    :header-rows: 1
 
    * - Layer
-     - In the abstract (run 06)
+     - In the abstract (run 08)
    * - M1 to M6
      - obstruction over the whole outline
    * - M7
@@ -109,34 +104,34 @@ the netlist with the SPEF.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 06)
+   * - Figure (run 08)
      - SS
      - TT
      - FF
      - Source
    * - clk, mean arrival with BUFx4 on the pin
-     - 264.2 ps
+     - 264.1 ps
      - 194.9 ps
      - 156.4 ps
      - signoff clock_arrival
    * - pclk, mean arrival with BUFx4 on the pin
      - 135.3 ps
-     - 97.9 ps
+     - 98.0 ps
      - 77.3 ps
      - signoff clock_arrival
    * - clk, insertion delay from the pin
-     - 236.3 ps
-     - 179.6 ps
-     - 146.9 ps
+     - 236.4 ps
+     - 179.7 ps
+     - 147.0 ps
      - views read-back
    * - pclk, insertion delay from the pin
-     - 122.1 ps
-     - 89.7 ps
+     - 122.3 ps
+     - 89.8 ps
      - 71.5 ps
      - views read-back
 
-Sign-off also gives a clock skew of 67.7 ps, a skew of 32.1 ps across the port registers and a worst
-clock slew of 46.4 ps.
+Sign-off also gives a clock skew of 72.8 ps, a skew across the clk port registers of 33.3 ps at SS
+in mode func (limit 55.6 ps) and 38.3 ps in mode shift, and a worst clock slew of 41.3 ps at TT.
 
 Port budgets and slack
 ----------------------
@@ -144,9 +139,9 @@ Port budgets and slack
 The budget is the time that the statement of work gives to the logic outside the block, as input or
 output delay against the mean arrival. The minimum delay is 0 on every port. The slack columns are
 the worst of the paths from an interface's inputs or to its outputs in mode func, timed by OpenSTA
-with flow/func.sdc on run 06's final netlist and SPEF and the kit's Liberty (views read-back). On the
-whole design they agree with sign-off's figures: setup +58.2 ps at SS, hold +6.2 ps at SS, and hold
-+0.2 ps at FF, where sign-off gives +0.1 ps.
+with the func.sdc view on run 08's final netlist and SPEF and the kit's Liberty (views read-back). On
+the whole design they give sign-off's figures at SS (setup +48.5 ps, hold +9.8 ps) and hold at FF
+(+11.5 ps); setup at FF reads +292.1 ps here and +290.5 ps in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -161,79 +156,87 @@ whole design they agree with sign-off's figures: setup +58.2 ps at SS, hold +6.2
    * - s_mat inputs
      - clk
      - 610 ps
-     - +169.8
-     - +313.6
-     - +63.7
-     - +14.4
+     - +123.2
+     - +292.1
+     - +72.6
+     - +20.2
    * - s_mat_tready
      - clk
      - 610 ps
-     - +188.9
-     - +320.4
-     - +176.3
-     - +91.3
+     - +186.2
+     - +317.6
+     - +175.5
+     - +92.1
    * - s_x inputs
      - clk
      - 500 ps
-     - +151.9
-     - +336.4
-     - +70.0
-     - +14.5
+     - +108.2
+     - +312.6
+     - +87.9
+     - +23.4
    * - s_x_tready
      - clk
      - 500 ps
-     - +107.4
-     - +315.1
-     - +206.5
-     - +105.9
+     - +93.4
+     - +309.2
+     - +211.6
+     - +108.4
    * - m_res outputs
      - clk
      - 440 ps
-     - +294.9
-     - +450.4
-     - +94.4
-     - +48.1
+     - +283.2
+     - +443.4
+     - +95.6
+     - +50.4
    * - m_res_tready
      - clk
      - 440 ps
-     - +157.2
-     - +385.6
-     - +69.8
-     - +16.8
+     - +132.6
+     - +375.5
+     - +86.0
+     - +31.7
    * - APB inputs
      - pclk
      - 4 ns
-     - +1554.5
-     - +1735.2
-     - +36.7
-     - +13.2
+     - +1552.1
+     - +1731.2
+     - +54.3
+     - +20.3
    * - APB outputs
      - pclk
      - 4 ns
-     - +1554.5
-     - +1735.2
-     - +72.1
-     - +33.4
+     - +1552.1
+     - +1731.2
+     - +74.5
+     - +34.7
    * - scan_in
      - clk, pclk
      - none in func (4 ns in shift)
-     - +637.1
-     - +850.7
-     - +6.2
-     - +0.2
+     - +610.2
+     - +841.0
+     - +9.8
+     - +11.7
+   * - scan_out
+     - clk, pclk
+     - none in func (4 ns in shift)
+     - +813.1
+     - +946.8
+     - +107.6
+     - +52.0
    * - rst_n, presetn
      - clk, pclk
      - asynchronous
-     - +942.4
-     - +1026.7
+     - +944.2
+     - +1027.7
      - none
      - none
 
 s_apb_prdata and s_apb_pslverr are combinational from s_apb_paddr, and s_apb_pready from s_apb_psel
 and s_apb_penable, so the worst APB path runs through the block from input to output inside both
-4 ns budgets. In mode func the scan inputs carry no data, and only their wires to the first flop of
-each chain are bounded (1,111 ps). The thin hold on scan_in (+0.2 ps at FF) is the path from
-scan_in[4] to the first flop of chain 4, which the top level's scan routing must not make faster.
+4 ns budgets. In mode func the scan ports carry no data, and only their wires to the first flop and
+from the last flop of each chain are bounded (1,111 ps). The thinnest hold on scan_in (+9.8 ps at SS)
+is the path from scan_in[5] to the first flop of chain 5 (g_lane[4].u_lane.add2_row[6]), which the
+top level's scan routing must not make faster.
 
 Resets
 ------
@@ -264,7 +267,7 @@ chain's length and parity to scan_chains.txt in its build folder.
 
    * - Chain
      - Clock
-     - Flops (run 06)
+     - Flops (run 08)
      - Parity
    * - 0, 1, 2
      - clk
@@ -287,12 +290,10 @@ chain's length and parity to scan_chains.txt in its build folder.
      - 58
      - 0
 
-Run 06 held scan_en at 1 by case analysis in mode shift. From run 07 on, shift mode times scan_en
-instead, with an input delay of 40% of the shift period against both clk and pclk and a minimum of 0,
-so the top level must drive scan_en within the same 4 ns budget as the other scan ports. Run 07's
-shift constraints on run 06's layout, which was not built for them, give scan_en +3431.2 ps of setup
-at SS and +4260.6 ps at FF, and +0.3 ps of hold at SS but -14.7 ps at FF (views read-back). Run 07
-repairs against these constraints, and its figures will replace these.
+Mode shift times scan_en with an input delay of 40% of the shift period against both clk and pclk
+and a minimum of 0, so the top level must drive scan_en within the same 4 ns budget as the other
+scan ports. In run 08 scan_en has +3,276.5 ps of setup slack at SS and +4,182.9 ps at FF, and +99.4
+ps and +31.0 ps of hold (views read-back, shift.sdc view).
 
 Power and IR drop
 -----------------
@@ -303,12 +304,12 @@ drop are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 06, signoff power and ir)
+   * - Figure (run 08, signoff power and ir)
      - Value
    * - Power on the workload run, TT
-     - 64.7 mW, of which 40.6 mW in the SRAMs, 7.6 mW in the clock network and 1.4 mW leakage
+     - 65.2 mW, of which 40.6 mW in the SRAMs, 7.6 mW in the clock network and 1.4 mW leakage
    * - Static IR drop, 1.5 mW in each SRAM, fed over the M9 pins
-     - 1.01% (7.0 mV)
+     - 1.11% (7.8 mV)
 
 The 3% static IR-drop limit is the block's share. A top level that adds its own drop must take it
 from its own budget, since the drops add.
@@ -360,12 +361,12 @@ final netlist has SDFHx1. It has no chains (scan_in is unused and scan_out is ti
 RTL), no clock tree and none of the buffers that placement, the clock tree and repair add. scan_en
 still reaches the clock gates' test enables and scan_mode the bypass of the reset synchronizers, as
 in the RTL. Sign-off's equivalence check proves the final netlist equal to this one with scan_en and
-scan_mode held at 0 (run 06: pass). It serves for functional gate-level simulation and top-level
+scan_mode held at 0 (run 08: pass). It serves for functional gate-level simulation and top-level
 equivalence, not for timing, since the SPEF belongs to the final netlist.
 
 The kit has one set of extraction rules, with a single process corner, so one SPEF serves every
-corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 06 is the
-same file apart from the date line. The Liberty corners differ in their cells only.
+corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 08 is the
+same file apart from the date line (compared at SS, TT and FF). The Liberty corners differ in their cells only.
 
 The flow's own SDC (flow/func.sdc, flow/shift.sdc) places each port budget at the clock tree's
 mean arrival with a helper of the signoff command, which an integrator does not have. The SDC views
@@ -435,8 +436,7 @@ with a FAIL line if a view can't be read or checks out wrong.
        stand alone (no line sources a file, the helper undefined after reading) and read without a
        warning, and the slack of each interface (the table above)
 
-Every view has the same 652 signal pins. On the views that the current rules build from run 06's
-final database the script passes, with the figures in the tables of this note. A truncated LEF fails the LEF read (a parser error) and the GDS checks
+Every view has the same 652 signal pins. On run 08's views the script passes, with the figures in the tables of this note. A truncated LEF fails the LEF read (a parser error) and the GDS checks
 (no obstruction or pin covers the layout's M7 and M9 shapes). A SPEF without one net's parasitics
 fails the annotation check.
 
@@ -447,8 +447,7 @@ block's pin: the latest and earliest arrival at the interface's outputs, and the
 arrival at its inputs that still meets setup and hold. Paths from inputs straight to outputs (the
 APB's pslverr) are set aside. The error is positive where the abstract is optimistic: an output
 earlier for setup or later for hold, or an input window wider, than the netlist gives. Figures of
-run 07's final database, read back with the scripts of the commit that introduced this table (the
-release run's figures replace them in place).
+run 08's views (MODEL lines of the read-back); they equal run 07's.
 
 .. list-table::
    :header-rows: 1
@@ -593,5 +592,3 @@ Open items
 
 - The Liberty view is a planning view, optimistic in every measured figure (see the read-back
   comparison); time the block at top-level sign-off with the netlist and the SPEF.
-- The tables above other than the abstract's error still carry run 06's figures; the release run's
-  figures replace them.

@@ -136,8 +136,9 @@ record was not written again and runs/signoff.csv is unchanged. signoff/pending 
    * - die area (goal 26,300 to 26,320 um2)
      - 26,308.4 um2
 
-Every figure equals run 07's: the build with 14 threads for every stage gave the same layout as
-run 07, whose placement had 12 threads. The worst paths are those of run 07 (runs/10_closure_run.rst):
+Every figure equals run 07's, whose placement had 12 threads: with 14 for every stage the flow gave
+the same figures and the same layout picture. The databases themselves were not compared, since run
+07's build folder was not on this machine. The worst paths are those of run 07 (runs/10_closure_run.rst):
 setup at SS from u_gather.iss_same_bank[0][1] to the decoder's header-store clock-gate enable, and
 hold from scan_in[5] to g_lane[4].u_lane.add2_row[6] (SI) at SS and TT, and from
 u_gather.iss_value[82] to u_gather.rd_value[82] at FF.
