@@ -581,8 +581,11 @@ the block's clock tree and paths). Top-level sign-off must therefore use the net
 What sign-off left out
 ----------------------
 
-- drc judged 56 of 280 windows of the layout, and no other sample (--seed) was run. The markers in
-  the 15 rules that stock blocks break are not judged.
+- drc judged 56 of 280 windows of the layout in the release run. Nine more draws (--seed 1 to 9)
+  on the same build passed as well; together the ten reached an estimated 184 windows, and the other
+  96, mostly in the bank row along the north edge and along the east and south edges, were not
+  judged (runs/11_release_run.rst). The markers in the 15 rules that stock blocks break are not
+  judged.
 - SRAM timing comes from the kit's typical view at every corner, derated by 10% instead of 5%, so
   every path through an SRAM has an estimated slack.
 - SRAM power and the IR drop rest on the macro's abstract, so they are estimates.

@@ -153,10 +153,44 @@ shift.sdc and mealhada_spmv_model.sdc into sessions that never source the signof
 Its per-interface slacks and the Liberty model's errors are in the integration notes (doc/integration.rst),
 and equal run 07's. The faults check planted the four faults of the own checks, and each was caught.
 
+Other drc draws
+---------------
+
+After the release run, nine more draws of drc windows ran on the same build, each as
+`signoff run signoff/mealhada_spmv.toml --only drc --seed K -j 3 -D flow=build/flow` with its own
+--out, for K = 1 to 9 (seed 1 with -j 6). Each passed with 0 markers in the judged rules on its 56
+windows, in 544 to 1,086 s, with 20,668 to 23,104 markers in the 15 or 16 rules that stock blocks
+break, which are not judged. flow/drc_windows.py places each window on the 10 um cell of the die
+that holds the centre of its markers, and counts the cells that the draws reached::
+
+    draw (seed)     0    1    2    3    4    5    6    7    8    9
+    new cells      56   38   27   19   10    8    7    6    8    5
+    union: 184 of 280 cells
+
+    ##.###.#.....#...#..     north edge (bank row)
+    ######..........##..
+    ######...........#..
+    ######.#...#....##..
+    ###..#######..#..#..
+    ####.#############..
+    ##############.###..
+    ##################..
+    ##################..
+    .#################..
+    ###################.
+    ##.###########.####.
+    #..###########.#....
+    .........###........     south edge
+
+The later draws add few new windows, so signoff's draws do not reach the whole die: about 96
+windows, most of them in the bank row along the north edge and along the east and south edges,
+were judged by none of the ten draws. The placement of a window by its markers is an estimate.
+
 Not checked
 -----------
 
-- drc ran on 56 of the die's 280 windows (signoff's sample); other seeds were not run.
+- drc judged an estimated 184 of the die's 280 windows in ten draws (seed 0, the release run's, and
+  seeds 1 to 9); the other windows were not judged.
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and are estimates.
 - The ECO stage found nothing to mend, so its routing round did not run in this build either.
 - The Liberty views are planning views: their errors against the netlist with the SPEF are measured

@@ -30,7 +30,7 @@ IR drop rest on the SRAM's abstract view, which has a typical corner only, and a
 | Workload cycle count against the model | within 2% | 3,667 against 3,667 (ratio 1.000) | signoff bench and goals, run 08 |
 | Peak throughput | 8 nonzeros per cycle | 8.000 | signoff bench and goals, run 08 |
 | Size | about 48,000 placed cells (estimate) | 53,232 synthesized, 70,360 placed (the estimate was low, runs/00_lane_count.rst) | signoff size and placement, run 08 |
-| Router, DRC, LVS | no marker, no class of error beyond a stock block's | router 0; drc 0 markers in judged rules on 56 of 280 windows; lvs pass | signoff routing, drc, lvs, run 08 |
+| Router, DRC, LVS | no marker, no class of error beyond a stock block's | router 0; drc 0 markers in judged rules on 56 of 280 windows (and in nine more draws, about 184 windows in all); lvs pass | signoff routing, drc, lvs, run 08 and its drc draws |
 | Equivalence and RTL match | proved | equiv and rtl pass; gatesim 24 of 24 on the synthesized and final netlists | signoff, run 08 |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.3%; 28 of 30 and 19 of 20 | signoff coverage and mutants, run 08 |
 | Power on the workload | reported | 65.2 mW at TT (40.6 mW in the SRAMs, 7.6 clock, 1.4 leakage) | signoff power, run 08 (estimate: SRAM abstract) |
@@ -61,7 +61,10 @@ Open, and not met by release 1.0:
   late analysis alone and sets derates aside, so every measured figure is optimistic (6 to 260 ps
   across the corners, the largest on the earliest arrival at s_x_tready at SS); no early Liberty
   was written. Top-level sign-off must use the final netlist with the SPEF.
-- drc judged signoff's sample of 56 of the die's 280 windows; other windows (--seed) were not run.
+- drc judged signoff's sample of 56 of the die's 280 windows in the release run. Nine more draws
+  (--seed 1 to 9) on the same build passed too, and the ten together reached an estimated 184
+  windows (runs/11_release_run.rst); the other 96, mostly in the bank row and along the east and
+  south edges, were judged by none.
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only abstract view and are
   estimates.
 - The ECO stage's routing round has run only on run 06's database (run 06e); in runs 07 and 08 it
@@ -108,6 +111,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the 
 | `make layout_picture` | runs/layout.png from the final DEF (flow/layout_picture.py) |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), the final netlist and the netlist without scan, SPEF and SDC under build/flow/views |
 | `make cases` | regenerates tests/cases from the reference model |
+| `python3 flow/drc_windows.py OUT...` | estimates which windows of the die the drc draws of signoff runs (their --out folders) reached; it judges nothing |
 
 Every OpenROAD stage runs with 14 threads, fixed in flow/flow.mk (THREADS) and not taken from the
 machine, since placement and detailed routing depend on the thread count: a build at another count
