@@ -90,7 +90,8 @@ and the views, ran `signoff run --release`, which compares the figures with runs
 - signoff/pending is empty.
 
 The release's figures are those in the table above and in doc/integration.rst; the later commits on
-main change documents and CI set-up only, not a flow input. Release 1.0 has the qualifications listed
+main change documents, CI set-up and flow/drc_windows.py (which only counts drc windows), none of them
+an input of the flow or of the sign-off run. Release 1.0 has the qualifications listed
 under Open above.
 
 ## Using the repository
