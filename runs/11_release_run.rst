@@ -12,8 +12,8 @@ Stages
 ------
 
 Every OpenROAD stage ran with 14 threads (THREADS in flow/flow.mk). Times and peak memory are from
-the build's logs/*.time files (GNU time). The machine had 15 cores and 47 GB of memory; it is faster
-than run 07's, so the times are shorter with the same thread count.
+the build's logs/*.time files (GNU time). The machine had 15 cores and 47 GB of memory, and the
+stages took less time than run 07's with the same thread count.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +150,10 @@ Each own check passed on this build: the floorplan and scan targets on final.odb
 through the eight chains (9,933 flops), the four-state run on the final netlist, the SLVT share (107
 of 70,360 cells) and the read-back of every view (READBACK PASS). The read-back loaded func.sdc,
 shift.sdc and mealhada_spmv_model.sdc into sessions that never source the signoff command's helper.
-Its per-interface slacks and the Liberty model's errors are in the integration notes (doc/integration.rst),
-and equal run 07's. The faults check planted the four faults of the own checks, and each was caught.
+Its per-interface slacks and the Liberty model's errors are in the integration notes
+(doc/integration.rst). The model's errors equal those measured on run 07's views, and so do the
+whole-design slacks of the SDC views (func +48.5 / +9.8 ps at SS and +292.1 / +11.5 ps at FF, shift
++442.6 ps of setup at SS and +748.5 / +11.5 ps at FF). The faults check planted the four faults of the own checks, and each was caught.
 
 Other drc draws
 ---------------
