@@ -31,6 +31,22 @@ verdict, a time-out) fails. Work files go to build/own.
      - every hand-off view reads back in the tool that consumes it, the SDC views stand alone, and the
        Liberty abstract's error against the netlist and SPEF is measured
      - the views folder of a flow build
+   * - hold_buffers.tcl
+     - hold buffers counted by one rule (instances named hold<n>, which must be buffers) and classed
+       by the endpoints they serve; HOLD_BUFFERS_MAX sets a limit
+     - a database
+   * - measure_endpoints.tcl, endpoint_classes.py
+     - the worst hold and setup path of every endpoint at one corner and mode; hold endpoints under a
+       margin by class, their shift between stages, and skew between registers that talk; --max
+       sets a limit on the skew
+     - a database with the parasitics of a stage, then the CSV files it writes
+   * - clock_tree.tcl
+     - the clock trees' levels, cells, leaves, clock gates and SRAM clock pins, with arrivals at SS
+     - a routed database and its SPEF
+
+The last four measure rather than judge, for the run records that compare two builds. They end with
+DONE or their figure instead of PASS unless a limit is given, and they fail in the same way as the
+checks when they cannot read or classify their input.
 
 Cell models
 -----------

@@ -107,3 +107,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 12,979 (9,468 cells, 3,511 macros)
      - 11_release_run.rst
+   * - 09
+     - run 08's build, measured (no stage run)
+     - hold buffers, hold endpoints by class and stage, skew between registers that talk, power, clock tree
+     - +48.5 (run 08)
+     - 0
+     - +9.8 (SPEF, SS; +11.5 at FF)
+     - 0
+     - as run 08
+     - 9,468 cells, 12,381 of them hold buffers
+     - 12_hold_baseline.rst

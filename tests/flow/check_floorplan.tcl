@@ -8,6 +8,10 @@ set placed_db $flow_dir/place.odb
 if {[info exists ::env(PLACED_DB)]} {
   set placed_db $::env(PLACED_DB)
 }
+set chains_file $flow_dir/scan_chains.txt
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set chains_file $::env(SCAN_CHAINS)
+}
 set failures 0
 
 proc result {name ok detail} {
@@ -346,6 +350,27 @@ foreach inst [$block getInsts] {
     incr all_flops
   }
 }
+# Chain order as the flow describes it
+set described {}
+set order_notes {}
+if {![file exists $chains_file]} {
+  lappend order_notes "$chains_file is missing"
+} else {
+  set stream [open $chains_file]
+  set current ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^chain (\d+) clock \S+ length \d+ parity [01]$} $line -> current]} {
+      dict set described $current {}
+    } elseif {$current ne "" && [regexp {^\s+(\S+)$} $line -> flop]} {
+      dict lappend described $current [string map {\\ {}} $flop]
+    } elseif {[string trim $line] ne ""} {
+      lappend order_notes "unparsed line in $chains_file: [string range $line 0 80]"
+      break
+    }
+  }
+  close $stream
+}
+
 set chained 0
 set chain_ok 1
 set chain_notes {}
@@ -362,6 +387,7 @@ for {set index 0} {$index < 8} {incr index} {
   set inversions 0
   set last ""
   set end ""
+  set traced {}
   for {set step 0} {$step < 100000} {incr step} {
     set stage [next_stage $net]
     if {$stage eq {}} break
@@ -373,6 +399,7 @@ for {set index 0} {$index < 8} {incr index} {
         incr length
         incr inversions
         set last [$flop getName]
+        lappend traced [string map {\\ {}} $last]
         set net [[$flop findITerm QN] getNet]
       }
       port {
@@ -387,8 +414,20 @@ for {set index 0} {$index < 8} {incr index} {
     set chain_ok 0
   }
   lappend chain_notes "chain $index: $length flops on [join [dict keys $clocks] ,], parity [expr {$inversions % 2}], ends at '$end'"
+  if {[llength $order_notes] == 0} {
+    set listed [expr {[dict exists $described $index] ? [dict get $described $index] : {}}]
+    if {$listed ne $traced} {
+      set position 0
+      while {$position < [llength $traced] && [lindex $traced $position] eq [lindex $listed $position]} {
+        incr position
+      }
+      lappend order_notes "chain $index differs from the description at flop $position: traced '[lindex $traced $position]', described '[lindex $listed $position]'"
+    }
+  }
 }
 result scan_chains [expr {$chain_ok && $chained == $all_flops}] "$chained of $all_flops scan flops in 8 chains"
+result scan_chain_order [expr {[llength $order_notes] == 0 && [dict size $described] == 8}] \
+  [expr {[llength $order_notes] ? [join $order_notes {; }] : "traced order of every chain equals $chains_file"}]
 foreach note $chain_notes {
   puts "  $note"
 }
