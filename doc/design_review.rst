@@ -239,3 +239,68 @@ three cases. The change was withdrawn and eight lanes stay.
        than the others either sets the format bit or stretches the group.
      - None needed. With eight lanes every lane field is used.
      - None needed.
+
+Review of the area and power recovery (release 1.1)
+---------------------------------------------------
+
+The plan to recover the hold buffers, clock power and area of release 1.0 was reviewed against the
+requirements, the locked limits, release 1.0's run records and its flow scripts, by reading. Each
+finding changed the plan, and each has the run or check that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R17
+     - high
+     - Skew, leakage and clock power of the new release are compared with 1.0's, but 1.0 has only
+       signoff's global clock skew, its power is rounded to 0.1 mW, and a rebuild to global route has
+       no routed extraction, so no target can be judged and no margin sized.
+     - 1.0's own build was measured with the scripts that judge the new one: hold buffers on the
+       final database by one rule, skew between registers that talk defined beforehand at SS on the
+       final SPEF, power unrounded from a signoff run with its own --out.
+     - Run 09 (runs/12_hold_baseline.rst), with each script seen to fail on a bad input.
+   * - R18
+     - high
+     - A margin lowered in one mode saves nothing on SI pins: the scan flop's hold check on SI has no
+       condition, so mode func times QN to SI with scan_en at 0, and the higher of the two modes'
+       margins puts a buffer on every SI. Lowering both exposes the scan_in paths whose first flop
+       is clocked late against the mean arrival.
+     - Margins by endpoint class, the same in both modes, each sized from the class's measured shift
+       between stages, in flow/hold_margins.tcl, which only the repair sessions read after the mode's
+       SDC. scan_in has a class of its own (36 ps at the tree, 32 at global route), sized from the
+       29.4 ps that scan_in[5] lost at SS. flow/func.sdc and flow/shift.sdc are unchanged.
+     - Hold endpoints under margin by class at the tree, global route and the routed extraction, on
+       1.0's build (run 09) and on each new attempt (run 10).
+   * - R19
+     - high
+     - A tree margin below global route's (start 3a of run 07: 15 ps against 20) left global route
+       5,344 endpoints, whose repair had not finished its first pass after 35 minutes.
+     - Each class's tree margin is its global-route margin plus the loss from the tree to global
+       route that 99% of its endpoints near the margin stayed within, so global route repairs the rest.
+     - Endpoints repaired at global route per attempt, in run 10's record.
+   * - R20
+     - high
+     - Margins near run 06's leave a residual that the routing ECO must repair inside the release run,
+       but its shift session never reached routing, it stops on DRT-1231 and leaves RSZ-0064
+       endpoints, its last session times func alone, and one session took 6,017 s and 26.4 GB.
+     - flow/eco.tcl retries a route that stops on DRT-1231 with the wires around the pin removed,
+       buffers the endpoints that hold repair leaves, and make eco ends with a timing session for
+       each mode and corner (flow/eco_check.tcl) that fails the stage on a negative slack.
+     - The ECO on a new routed build with a residual in both modes, with its time and memory (run 10).
+   * - R21
+     - medium
+     - Re-stitching the chains after the tree without rewriting scan_chains.txt passes CI and the own
+       checks, which check lengths, membership and the chain ends, while the scan_chain_skips_flop
+       fault picks flops that are no longer neighbours. A re-stitch after hold repair leaves that
+       repair's SI buffers without loads, and one that splits a synchronizer fails crossings.
+     - The chains are re-stitched in flow/cts.tcl before its hold repair, with the synchronizer stages
+       kept together and in order and chain 7 on pclk alone, and scan_chains.txt is rewritten in the
+       same session.
+     - tests/flow/check_floorplan.tcl compares the traced order of every chain with scan_chains.txt
+       (seen to fail on a swapped pair); scan shift and the floorplan check on cts.odb (run 10).

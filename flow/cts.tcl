@@ -2,6 +2,8 @@
 
 source flow/flow_common.tcl
 source flow/scan.tcl
+source flow/hold_margins.tcl
+source flow/endpoint_paths.tcl
 open_stage place {slow fast}
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -27,10 +29,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_tag \
   -buf_list [list BUFx4_ASAP7_75t_$primary_tag BUFx6f_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx12_ASAP7_75t_$primary_tag] \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Each SRAM gets a copy of the leaf buffer of the nearest ungated register, fed from the
-# same net and placed at the SRAM's clock pin, so that it is clocked with the registers
-# that talk to it. The clock pin takes 25 fF: hung on the leaf net itself, it took the
-# leaf's slew to 77 ps and its own to 92 ps at TT, and from the leaf buffer's place to 81.
+# Each SRAM gets a copy of the leaf buffer of the nearest ungated register, placed at the
+# SRAM's clock pin, so that it is clocked with the registers that talk to it. The clock pin
+# takes 25 fF: hung on the leaf net itself, it took the leaf's slew to 77 ps and its own to
+# 92 ps at TT. Fed from the leaf buffer's own input, the SRAMs of release 1.0 were clocked 16 to
+# 52 ps after the flops within 20 um at SS, so the copy hangs one level higher. On the tree's
+# estimate that puts every SRAM nearer to the mean of those flops (23 ps early to 9 ps late).
 proc ungated {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -87,17 +91,28 @@ dict for {sram old_net} $srams {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block clknet_sram_$sram_index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
-  puts "SRAM [$sram getName] from [$leaf_buffer getName]'s input, nearest register [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+  puts "SRAM [$sram getName] from [$feed getName], a level above [$leaf_buffer getName], nearest register [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
   incr sram_index
 }
 
 # Clock and scan enable buffers legalized before timing repair
 detailed_placement
+
+# Scan chains by leaf of the tree
+# Stitched by location alone, half of a chain's joints crossed between leaves, where the skew
+# between leaves eats the small hold slack of a flop-to-SI path. The description is rewritten.
+restitch_scan_chains $flow_dir/scan_chains.txt
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
@@ -109,10 +124,7 @@ write_timing_reports cts_tree
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 10 -max_utilization 70
-# Hold is repaired to the 20 ps of global route already here, because repair on global-route
-# parasitics is slow: with 15 ps here, global route found 5,344 endpoints under 20 ps, and its
-# repair had not finished its first pass after 35 minutes.
-repair_timing -hold -hold_margin 20 -max_utilization 70
+repair_hold_by_class tree 70
 detailed_placement
 optimize_mirroring
 check_placement
@@ -123,4 +135,5 @@ check_constraints cts
 estimate_parasitics -placement
 report_clock_skew
 write_timing_reports cts
+write_endpoint_paths $flow_dir/reports/cts.endpoints.csv
 save_stage cts

@@ -46,6 +46,11 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # of the same mode repair and route again.
 set hold_target 5
 set hold_margin 10
+# A trial of the stage on a build with nothing to mend raises both
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
+  set hold_target $::env(ECO_HOLD_TARGET)
+  set hold_margin [expr {$hold_target + 5}]
+}
 set setup_margin 5
 if {$setup_before >= 0 && $hold_before >= $hold_target} {
   puts [format "ECO %s: setup %.1f ps, hold %.1f ps, at least the %d ps hold target, nothing to mend; %s is %s unchanged" \
@@ -89,6 +94,29 @@ if {$setup_before < 0} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 75
+
+# Endpoints that hold repair left (RSZ-0064)
+# Each gets a buffer in front of its pin, as long as its setup slack can take it.
+set hold_cell BUFx2_ASAP7_75t_R
+set fallback 0
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    if {![[$path_end pin] is_top_level_port]} {
+      lappend short [$path_end pin]
+    }
+  }
+  if {![llength $short]} break
+  set inserted 0
+  foreach pin $short {
+    if {[get_property $pin slack_max] < $setup_margin + 20} continue
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_${fallback}
+    incr fallback
+    incr inserted
+  }
+  puts "ECO $mode: fallback round $round, [llength $short] endpoints under $hold_target ps, $inserted buffers"
+  if {!$inserted} break
+}
 
 # Legalisation
 # Cells that the repair left as they were are locked, so that only new and resized cells move.
@@ -185,8 +213,33 @@ check_supplies
 # routes only the nets without, and later iterations mend markers wherever they lie.
 set drc_report $flow_dir/reports/${tag}.drc.rpt
 if {[catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]} {
-  write_db $out_db.failed
-  flow_error "the ECO route of $mode mode stopped: $message"
+  # A pin without an access point (DRT-1231) is retried once: the wires of every net on the cell
+  # and on the cells within 1 um of it are removed, so that the router can reach the pin afresh.
+  if {![regexp {DRT-1231} $message] || ![regexp {([^ /]+)/([^ /]+)} $message -> inst_name pin_name] ||
+      [set blocked [$block findInst $inst_name]] eq "NULL"} {
+    write_db $out_db.failed
+    flow_error "the ECO route of $mode mode stopped: $message"
+  }
+  set box [$blocked getBBox]
+  set reach [to_dbu 1.0]
+  set cleared {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared [$net getName] 1
+      }
+    }
+  }
+  puts "ECO $mode: DRT-1231 on $inst_name/$pin_name, [dict size $cleared] nets routed again"
+  if {[catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]} {
+    write_db $out_db.failed
+    flow_error "the ECO route of $mode mode stopped again: $message"
+  }
 }
 set markers [detailed_route_num_drvs]
 puts "ECO $mode: $markers router markers"

@@ -72,7 +72,8 @@ $(eval $(call openroad_stage,pdn,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call openroad_stage,place,$(FLOW_DIR)/pdn.odb,flow/scan.tcl $(FLOW_SDC)))
 
 # The tree and functional repair, then hold repair in shift mode in a session of its own
-$(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/place.odb)
+FLOW_HOLD = flow/hold_margins.tcl flow/endpoint_paths.tcl
+$(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.tcl $(FLOW_HOLD) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/place.odb)
 	@mkdir -p $(FLOW_LOG)
 	$(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/cts.log flow/cts.tcl
 	@cat $(FLOW_LOG)/$(notdir $@).time
@@ -81,7 +82,7 @@ $(FLOW_DIR)/cts.odb: $(call flow_hash,flow/cts.tcl flow/cts_shift.tcl flow/scan.
 cts: $(FLOW_DIR)/cts.odb
 
 # Global route with functional repair, then hold repair in shift mode in a session of its own
-$(FLOW_DIR)/global_route.odb: $(call flow_hash,flow/global_route.tcl flow/global_route_shift.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/cts.odb)
+$(FLOW_DIR)/global_route.odb: $(call flow_hash,flow/global_route.tcl flow/global_route_shift.tcl $(FLOW_HOLD) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/cts.odb)
 	@mkdir -p $(FLOW_LOG)
 	$(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/global_route.log flow/global_route.tcl
 	@cat $(FLOW_LOG)/$(notdir $@).time
@@ -92,8 +93,9 @@ $(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
 
 # Timing ECO on the routed database, with new cells and incremental routing: functional mode, then
 # shift mode, then functional mode again, which re-times what the shift repairs changed. A session
-# that finds nothing to mend copies its input.
-$(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
+# that finds nothing to mend copies its input. The result is extracted and timed in both modes at
+# both corners, one session each, and the stage fails on a negative slack.
+$(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl flow/eco_check.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
 	@mkdir -p $(FLOW_LOG)
 	ECO_MODE=func ECO_IN=route ECO_OUT=eco_func /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_func.time $(OPENROAD) -log $(FLOW_LOG)/eco_func.log flow/eco.tcl
 	@cat $(FLOW_LOG)/eco_func.time
@@ -101,6 +103,14 @@ $(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC) $(
 	@cat $(FLOW_LOG)/eco_shift.time
 	ECO_MODE=func ECO_IN=eco_shift ECO_OUT=eco $(RUN_TIMED) $(OPENROAD) -log $(FLOW_LOG)/eco.log flow/eco.tcl
 	@cat $(FLOW_LOG)/$(notdir $@).time
+	ECO_MODE=func ECO_EXTRACT=$(FLOW_DIR)/eco.odb ECO_OUT=eco_check $(OPENROAD) -log $(FLOW_LOG)/eco_check_extract.log flow/eco.tcl
+	mv $(FLOW_DIR)/eco_check_before.spef $(FLOW_DIR)/eco_check.spef
+	pids=; for mode in func shift; do for corner in slow fast; do \
+	  THREADS=3 CHECK_MODE=$$mode CHECK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 3 \
+	    -log $(FLOW_LOG)/eco_check_$${mode}_$$corner.log flow/eco_check.tcl > /dev/null & pids="$$pids $$!"; \
+	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^ECO check' -e FLOW-ERROR $(FLOW_LOG)/eco_check_*_*.log; \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 eco: $(FLOW_DIR)/eco.odb
 $(eval $(call openroad_stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_SDC)))
 

@@ -201,3 +201,186 @@ proc stitch_scan_chains {report} {
   }
   close $stream
 }
+
+# The net that a chain's first SI hangs on: the scan_in port's net, or its port buffer's output
+proc chain_head_net {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  flow_error "no SI pin hangs on scan_in\[$index\] or its port buffer"
+}
+
+# Re-stitches the chains after the clock tree, so that neighbours in a chain share a leaf of the
+# tree. Leaves are taken in a serpentine over the core by their centre, and the flops of a leaf
+# from the one nearest the last flop of the leaf before. Synchronizer stages stay together and in
+# order, and each chain keeps its clock, its ports and its length.
+proc restitch_scan_chains {report} {
+  global scan_chain_clocks
+  set block [ord::get_db_block]
+  set band [to_dbu 8.64]
+
+  # Units by clock and leaf
+  set units {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    set key $name
+    set stage 0
+    if {[regexp {^(.*)u_stage([0-9]+)$} $name -> prefix stage]} {
+      set key $prefix
+    }
+    dict set units $clock $key $stage $inst
+  }
+  set leaves {}
+  dict for {clock keys} $units {
+    dict for {key stages} $keys {
+      set flops {}
+      foreach stage [lsort -integer [dict keys $stages]] {
+        lappend flops [dict get $stages $stage]
+      }
+      set leaf [[[lindex $flops 0] findITerm CLK] getNet]
+      dict lappend leaves [list $clock [$leaf getName]] $flops
+    }
+  }
+
+  set chains {}
+  foreach clock [lsort -unique $scan_chain_clocks] {
+    # Leaves in a serpentine by their centre
+    set ordered {}
+    dict for {leaf_key unit_list} $leaves {
+      if {[lindex $leaf_key 0] ne $clock} continue
+      set sum_x 0
+      set sum_y 0
+      foreach flops $unit_list {
+        lassign [[lindex $flops 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $unit_list]}]
+      set y [expr {$sum_y / [llength $unit_list]}]
+      set row [expr {$y / $band}]
+      lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $unit_list]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+
+    # Units of a leaf, nearest first
+    set sequence {}
+    set last_x 0
+    set last_y 0
+    foreach leaf $ordered {
+      set remaining [lindex $leaf 2]
+      while {[llength $remaining]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach flops $remaining {
+          lassign [[lindex $flops 0] getLocation] x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set flops [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+        lappend sequence $flops
+        lassign [[lindex $flops end] getLocation] last_x last_y
+      }
+    }
+
+    # Even lengths: cut after the unit that reaches the next share
+    set count [llength [lsearch -all $scan_chain_clocks $clock]]
+    set total 0
+    foreach flops $sequence {
+      incr total [llength $flops]
+    }
+    set chain {}
+    set done 0
+    set part 0
+    foreach flops $sequence {
+      lappend chain {*}$flops
+      incr done [llength $flops]
+      if {$part < $count - 1 && $done >= ($part + 1) * $total / double($count)} {
+        dict lappend chains $clock $chain
+        set chain {}
+        incr part
+      }
+    }
+    dict lappend chains $clock $chain
+  }
+
+  # Chain ends before any SI moves
+  set heads {}
+  set tails {}
+  for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
+    lappend heads [chain_head_net $index]
+    set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set tail ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set tail [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$tail eq ""} {
+      flow_error "scan_out\[$index\] has no port buffer"
+    }
+    lappend tails $tail
+  }
+
+  # Connect SI from the previous QN, and the chain's last QN to its port buffer
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+    }
+  }
+  set stream [open $report w]
+  set index 0
+  dict for {clock lists} $chains {
+    foreach chain $lists {
+      while {[lindex $scan_chain_clocks $index] ne $clock} {
+        incr index
+      }
+      set previous [lindex $heads $index]
+      foreach flop $chain {
+        [$flop findITerm SI] connect $previous
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+          $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+        }
+        set previous [$output getNet]
+      }
+      set tail [lindex $tails $index]
+      set old_net [$tail getNet]
+      $tail disconnect
+      $tail connect $previous
+      if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
+        foreach iterm [$old_net getITerms] {
+          $iterm disconnect
+        }
+        odb::dbNet_destroy $old_net
+      }
+      set length [llength $chain]
+      puts $stream "chain $index clock $clock length $length parity [expr {$length % 2}]"
+      foreach flop $chain {
+        puts $stream "  [$flop getName]"
+      }
+      puts "Scan chain $index: $clock, $length flops, re-stitched by leaf"
+      incr index
+    }
+  }
+  close $stream
+}

@@ -1,5 +1,5 @@
-Run 10: release 1.0's build measured for area and power recovery
-===================================================================
+Run 09: release 1.0's build measured for area and power recovery
+=================================================================
 
 Release 1.0 (run 08, 55123f6) carries 12,381 hold buffers, 17.6% of its 70,360 placed cells. Before
 the flow changed, we measured that build with the scripts that will judge the next release, so that
@@ -17,10 +17,11 @@ The scripts
      - What it measures
      - Seen to fail on
    * - tests/own/hold_buffers.tcl
-     - Hold buffers on a database: every instance named hold<n> (repair_timing's names), which must
-       be a buffer. Each is counted once by the class of the final sinks behind it through any
-       buffers (or "mixed"), and each pin that a hold buffer drives is counted by class. Chains that
-       start at an input port are counted by port. HOLD_BUFFERS_MAX judges a limit.
+     - Hold buffers on a database: every instance named hold<n> (repair_timing's names) or
+       eco_hold_<n> (the routing ECO's fallback), which must be a buffer. Each is counted once by
+       the class of the final sinks behind it through any buffers (or "mixed"), and each pin that a
+       hold buffer drives is counted by class. Chains that start at an input port are counted by
+       port. HOLD_BUFFERS_MAX judges a limit.
      - a missing, truncated or non-database file; an AND2 renamed hold999999; a flop's D pin cut
        from its hold chain (five dangling buffers); a flop renamed outside every unit; an empty
        block; HOLD_BUFFERS_MAX=6190 on this build (12,381 above the limit)
