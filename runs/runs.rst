@@ -117,3 +117,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - as run 08
      - 9,468 cells, 12,381 of them hold buffers
      - 12_hold_baseline.rst
+   * - 10
+     - 888a42f's flow (attempt B; attempt A without the SRAM feed), stage by stage from one placement
+     - B: GDS, views, signoff run (29 passed, record failed against release 1.0's record), own checks
+     - +72.7 (sign-off, routed)
+     - 0
+     - +9.9 (sign-off, FF; +26.2 at SS)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 8,905 cells (4,604 hold buffers)
+     - 13_recovery_attempts.rst

@@ -1,4 +1,5 @@
-# Hold buffers of a final database by the endpoints they serve
+# Hold buffers of a final database by the endpoints they serve: hold<n> from repair_timing and
+# eco_hold_<n> from the routing ECO's fallback
 # Usage: HOLD_BUFFERS_DB=final.odb HOLD_BUFFERS_OUT=summary.csv [HOLD_BUFFERS_MAX=n] openroad -no_init -no_splash -exit -threads 2 tests/own/hold_buffers.tcl
 
 proc fail {reason} {
@@ -214,7 +215,7 @@ set hold_buffers {}
 set masters {}
 set problems {}
 foreach inst $instances {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  if {![regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   dict incr masters $master
   if {[string match BUF* $master]} {
@@ -256,7 +257,7 @@ foreach inst $hold_buffers {
   # Sinks of the hold chain itself: each pin that a hold buffer drives, other than another hold buffer
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [regexp {^hold[0-9]+$} [[$iterm getInst] getName]]} continue
+      if {[$iterm isOutputSignal] || [regexp {^(hold|eco_hold_)[0-9]+$} [[$iterm getInst] getName]]} continue
       if {[repeater [$iterm getInst]]} {
         dict incr sink_counts buffer_input
       } else {
@@ -300,7 +301,7 @@ proc count {counts key} {
 # Report
 puts "Hold buffers in $db_file"
 puts [format "  %-34s %7d" instances [llength $instances]]
-puts [format "  %-34s %7d" "hold buffers (hold<n>)" $total]
+puts [format "  %-34s %7d" "hold buffers (hold<n>, eco_hold_<n>)" $total]
 puts ""
 puts "Masters"
 foreach master [lsort [dict keys $masters]] {
@@ -377,7 +378,7 @@ foreach {kind items} $problems {
 }
 # None at all means a database from before hold repair
 if {$total == 0} {
-  lappend reasons "no instance named hold<n>"
+  lappend reasons "no instance named hold<n> or eco_hold_<n>"
 }
 if {$limit ne "" && $total > $limit} {
   lappend reasons "$total hold buffers, above the limit of $limit"
