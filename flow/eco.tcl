@@ -106,7 +106,10 @@ for {set round 0} {$round < 4} {incr round} {
       lappend short [$path_end pin]
     }
   }
-  if {![llength $short]} break
+  if {![llength $short]} {
+    puts "ECO $mode: fallback round $round, no endpoint under $hold_target ps"
+    break
+  }
   set inserted 0
   foreach pin $short {
     if {[get_property $pin slack_max] < $setup_margin + 20} continue

@@ -79,7 +79,8 @@ Judged at global route
 ----------------------
 
 Both attempts ran from the same placement, made by this flow (its scan.tcl only gains the re-stitch
-procedures), with 14 threads and build folders of their own. Figures at global route are after its repair
+procedures), with 14 threads and build folders of their own. B's flow files are those of 888a42f but
+for comments in flow/cts.tcl and two fixes in the ECO's fallback, which did not run in B. Figures at global route are after its repair
 and its shift session; skew is by run 09's definition on the global-route estimate at SS.
 
 .. list-table::
@@ -212,5 +213,61 @@ bank 4, -58.7 ps): the SRAM clock moved a level up, about 35 ps earlier, while t
 stay about 25 ps late against the mean. SRAM reads (-64.7 ps in release 1.0) fall to +3.8 to +36.6
 ps. The SI pairs' mean magnitude fell from 1.5 to 0.4 ps.
 
-Own checks on B's build: the floorplan check passed on cts.odb and final.odb, with the traced chain
-order equal to the rewritten scan_chains.txt; the scan shift passed on cts.odb.
+Own checks on B's build, run by hand on the same build folder: the floorplan check passed on cts.odb
+and on final.odb, with the traced order of every chain equal to the rewritten scan_chains.txt; the
+scan shift passed through all eight chains on cts.odb (94 s) and final.odb (57 s); the four-state
+run passed on the final netlist; SLVT is 0.18% (110 of 62,600 cells); every view read back
+(READBACK PASS).
+
+The routing ECO on B
+--------------------
+
+B's routed build leaves nothing to mend at the ECO's 5 ps target, so the stage was tried on a copy of
+B's route.odb with its target raised to 9 ps (ECO_HOLD_TARGET=9, repair margin 14 ps), which leaves a
+residual in both modes: +5.9 ps of hold in the two-corner sessions of func and of shift. `make eco`
+ran its three sessions with the stage as committed in 888a42f (14 threads):
+
+- func: hold repair found 45 endpoints under 14 ps and inserted 20 buffers (28 cells in all, none
+  resized); no endpoint stayed under the target, so the fallback inserted nothing; 56 nets lost their
+  wires and were routed again, with 131, 105, 105 and 0 markers in iterations 0 to 3. Hold went from
+  +5.9 to +10.8 ps and setup from +72.7 to +72.3 ps. The session took 1,539 s at 28.8 GB, of which
+  detailed routing took about 20 minutes: iterations 0 and 1 sweep the whole die.
+- shift: +10.8 ps, nothing to mend, 94 s.
+- func again: nothing to mend, 105 s.
+- the new last step timed the result in each mode and corner: func +274.5 / +72.3 ps setup at FF /
+  SS, hold +10.8 / +29.9 ps; shift +744.8 / +436.3 ps, hold +10.8 / +29.9 ps. All 1,833 s.
+
+Since the functional repair also mended shift mode, a shift session was run by itself on route.odb
+(ECO_MODE=shift, the same target) to take the shift session through routing. It found the same 45
+endpoints, inserted the same 20 buffers (28 cells), counted 27 pins other than scan pins that the new
+cells drive (so make's functional session after it would re-time them), routed the same 56 nets
+again with 131, 105, 105 and 0 markers, and took hold from +5.9 to +10.8 ps with setup unchanged
+(+436.3 ps), in 1,306 s at 28.4 GB.
+
+Not exercised: the fallback for endpoints that hold repair leaves (RSZ-0064 did not occur, so it
+found no endpoint under the target) and the retry after DRT-1231 (no route stopped). The fallback's
+commands were run once in a scratch session on release 1.0's cts.odb with a 21 ps target (784
+endpoints, 784 buffers, worst hold +16.98 to +21.00 ps), which found two faults in it that are fixed
+in 888a42f: a buffer given as a list of cells of both corners, and endpoint names escaped
+for a pin's own bus index.
+
+Run 11: the record
+------------------
+
+After the ECO trial, `signoff run --record -j 10` on B's build (own --out, 992 s) gave SIGNOFF PASS:
+29 passed; frozen, antenna, rebuilt, levels and record not applicable. It wrote 19 figures to
+runs/signoff.csv, which now holds B's figures (cell area 8,905.3 um2, power 64.7202 mW, setup
++72.7 ps, hold +9.9 ps, wire 356,397 um) in place of release 1.0's. The own checks listed above ran on
+the same build folder. The release run, `make release` from a clean checkout, was not run.
+
+What was not run
+----------------
+
+- Attempt A was judged at global route only; the scan shift and floorplan checks ran on B alone.
+- B was built stage by stage in its own build folder from one placement, not by `make signoff` from
+  an empty folder; the release run will be that build.
+- The ECO's fallback and its DRT-1231 retry did not meet a case that needs them.
+- The x load and matrix input are still clocked late against the mean (about 25 and 11 ps at SS), so
+  their data inputs keep 2,338 hold buffers. Lifting their leaves a level up in the tree, tried on
+  release 1.0's tree in a scratch session, made the flops later on average (319.0 to 321.1 ps, the
+  latest 376.6 ps), because the lifted leaves loaded the nets above them, and was dropped.

@@ -127,3 +127,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 8,905 cells (4,604 hold buffers)
      - 13_recovery_attempts.rst
+   * - 11
+     - run 10 B's build (flow files of 888a42f but comments and the ECO fallback's fixes)
+     - signoff run --record: SIGNOFF PASS, runs/signoff.csv written
+     - +72.7 (sign-off)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 8,905 cells (4,604 hold buffers)
+     - 13_recovery_attempts.rst

@@ -16,7 +16,8 @@ from a checkout of that commit.
 
 Figures are from run 08, the release run of release 1.0 (`make release` of commit 55123f6 from an
 empty build folder, runs/11_release_run.rst), unless the row names another source. Each equals run
-07's (runs/10_closure_run.rst), whose record (runs/signoff.csv) run 08 matched. Slacks on paths through the SRAMs, power and
+07's (runs/10_closure_run.rst), whose record run 08 matched; runs/signoff.csv on main now holds run
+11's record for release 1.1 (see Release 1.1). Slacks on paths through the SRAMs, power and
 IR drop rest on the SRAM's abstract view, which has a typical corner only, and are estimates.
 
 | Target (the specification's) | Limit | Measured | Source |
@@ -99,8 +100,11 @@ from main. Release 1.0 has the qualifications listed under Open above.
 ## Release 1.1
 
 Release 1.1 is the same block, RTL, outline, pins, macros, mode SDC and locked limits, with the hold
-buffers of release 1.0 recovered. It is not made yet: no build of main's flow has been recorded with
-`signoff run --record`, and the release run has not been run.
+buffers of release 1.0 recovered. It is not made yet. Its build is recorded: run 11, `signoff run
+--record` on the build of run 10 B, gave SIGNOFF PASS and wrote runs/signoff.csv. The release run,
+`make release` from a clean checkout of main, has not been run. B's flow files differ from main's
+only in comments of flow/cts.tcl and in the ECO's fallback, which a build with nothing to mend never
+reaches.
 
 Run 09 (runs/12_hold_baseline.rst) measured release 1.0's build with the scripts that judge 1.1.
 Of its 12,381 hold buffers, 7,594 served SI pins alone: the flow repaired every endpoint to 20 ps at
@@ -123,14 +127,19 @@ and judged by a `signoff run` with its own --out and by the same scripts:
 | Router, drc (judged rules) | 0, 0 | 0, 0 | as 1.0 |
 | Wire, vias | 364,405 um, 676,863 | 356,397 um, 638,808 | |
 
-That sign-off run passed 29 checks and failed only record, since the figures differ from release
-1.0's record (cell area, setup slack and wire length beyond its tolerance). Every own check passed
-on the same build (run 10's record lists them).
+The first sign-off run on B passed 29 checks and failed only record, since the figures differ from
+release 1.0's record (cell area, setup slack and wire length beyond its tolerance); run 11 then
+recorded them. Every own check passed on the same build (runs/13_recovery_attempts.rst lists them).
+The routing ECO, with its target raised to 9 ps on a copy of B's routed database so that both modes
+had a residual, mended 45 endpoints with 20 buffers and routed 56 nets again to 0 markers in each
+mode's session (1,539 s at 28.8 GB in func, 1,306 s at 28.4 GB in shift).
 
 Open for release 1.1:
 
-- The build must be recorded (`signoff run --record`) and released (`make release` from a clean
-  checkout), each a run of its own. Until then runs/signoff.csv is release 1.0's record.
+- The release run: `make release` from a clean checkout of main, with build/ linked to an empty
+  folder, which must give SIGNOFF PASS with --release against run 11's record, with every own check
+  on the same build. The layout picture and doc/integration.rst's tables still show release 1.0 and
+  will come from that build.
 - The repair by class costs time: the tree and global-route sessions take about 31 minutes against
   13 for release 1.0, since each margin is a repair pass of its own.
 - The largest skew is now an x load register into an SRAM (-58.7 ps), and the 99th percentile of
