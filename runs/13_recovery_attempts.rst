@@ -213,6 +213,11 @@ bank 4, -58.7 ps): the SRAM clock moved a level up, about 35 ps earlier, while t
 stay about 25 ps late against the mean. SRAM reads (-64.7 ps in release 1.0) fall to +3.8 to +36.6
 ps. The SI pairs' mean magnitude fell from 1.5 to 0.4 ps.
 
+tests/own/clock_tree.tcl on B's final database with the SPEF at SS: the flops arrive at 235.1 to
+303.4 ps (mean 266.3, 68.3 ps apart, against 229.5 to 302.3 in release 1.0), and every SRAM clock pin
+now arrives before the flops within 20 um of it, by 3.7 to 32.5 ps (banks 0 to 4 earliest), where
+release 1.0's arrived 15.8 to 51.7 ps after them.
+
 Own checks on B's build, run by hand on the same build folder: the floorplan check passed on cts.odb
 and on final.odb, with the traced order of every chain equal to the rewritten scan_chains.txt; the
 scan shift passed through all eight chains on cts.odb (94 s) and final.odb (57 s); the four-state
