@@ -208,6 +208,52 @@ ports, 9 gather and 6 lane D pins, 1 SI pin across leaves; the worst is u_gather
 rd_value[82] (+9.9 ps), launched 16.5 ps before its capture. At SS the worst is a lane D pin at
 +26.2 ps, and scan_in, the binding path of release 1.0 at SS, no longer binds.
 
+B's hold endpoints by stage, mode func, from the flow's own endpoint files (two corners in one
+session) and, for the routed build, the SPEF at FF. Each cell gives the endpoints under 15 ps, then
+under 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tree, after repair
+     - Global route, before repair
+     - Global route, after
+     - Routed, FF
+   * - SI, same leaf (8,904)
+     - 24, 5,963
+     - 6, 5,133
+     - 6, 5,132
+     - 81, 5,999
+   * - SI, across leaves (1,021)
+     - 0, 0
+     - 1, 2
+     - 0, 1
+     - 1, 11
+   * - D, gather and lanes
+     - 0, 87
+     - 1, 76
+     - 1, 76
+     - 15, 146
+   * - SRAM inputs
+     - 0, 0
+     - 2, 17
+     - 2, 17
+     - 0, 0
+   * - input ports
+     - 0, 0
+     - 16, 72
+     - 16, 72
+     - 14, 41
+   * - all
+     - 24, 6,054
+     - 26, 5,312
+     - 25, 5,310
+     - 111, 6,212
+
+Most SI pins on one leaf sit between 13 and 20 ps with no buffer, above their 6 and 7 ps margins,
+and lose under 4 ps from global route to the routed extraction, as run 09 measured.
+
 The largest skew pairs are now writes from the x load into the SRAMs (u_xload.xw_data[158] into
 bank 4, -58.7 ps): the SRAM clock moved a level up, about 35 ps earlier, while the x load flops
 stay about 25 ps late against the mean. SRAM reads (-64.7 ps in release 1.0) fall to +3.8 to +36.6
