@@ -43,8 +43,15 @@ verdict, a time-out) fails. Work files go to build/own.
    * - clock_tree.tcl
      - the clock trees' levels, cells, leaves, clock gates and SRAM clock pins, with arrivals at SS
      - a routed database and its SPEF
+   * - measure_build.sh
+     - runs the four above on a routed build as the records of runs 09 to 12 use them (every endpoint
+       at SS, TT and FF in both modes on final.odb with the views' SPEF, counts by class for those and
+       for the flow's endpoint files of the tree and global route, shifts between stages, skew at SS,
+       hold buffers, the clock trees), with the floorplan check on cts.odb and final.odb and the scan
+       shift on cts.odb; HOLD_BUFFERS_MAX is passed on
+     - a flow build folder with its views
 
-The last four measure rather than judge, for the run records that compare two builds. They end with
+The last five measure rather than judge, for the run records that compare two builds. They end with
 DONE or their figure instead of PASS unless a limit is given, and they fail in the same way as the
 checks when they cannot read or classify their input.
 
