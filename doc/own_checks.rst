@@ -37,8 +37,9 @@ verdict, a time-out) fails. Work files go to build/own.
      - a database
    * - measure_endpoints.tcl, endpoint_classes.py
      - the worst hold and setup path of every endpoint at one corner and mode; hold endpoints under a
-       margin by class, their shift between stages, and skew between registers that talk; --max
-       sets a limit on the skew
+       margin by class, their shift between stages, skew between registers that talk, and the
+       endpoints under their own class's repair margin from flow/hold_margins.tcl (own); --max sets
+       a limit on the skew
      - a database with the parasitics of a stage, then the CSV files it writes
    * - clock_tree.tcl
      - the clock trees' levels, cells, leaves, clock gates and SRAM clock pins, with arrivals at SS

@@ -6,6 +6,7 @@ registers that talk, from the CSV files that flow/endpoint_paths.tcl writes.
   endpoint_classes.py shift EARLIER.csv LATER.csv [--below PS]
   endpoint_classes.py skew FILE.csv [--max PS]
   endpoint_classes.py worst FILE.csv [--paths N]
+  endpoint_classes.py own FILE.csv --stage tree|global_route [--margins-file flow/hold_margins.tcl]
 
 Skew between registers that talk: for every register endpoint (a flop's D or SI pin, an SRAM input)
 the launching register of its worst hold path and of its worst setup path make a pair, and so does
@@ -15,10 +16,17 @@ are left out (no hold relation, delay bounded only), and so are input and output
 budgets are set against the mean arrival). Clock-gate enables are listed apart: the gate sits
 above the registers that it clocks, so its skew is part of the tree's design. The figure is the
 largest magnitude over D, SI and SRAM pairs, with the mean magnitude and the 99th percentile beside it.
+
+own counts the hold endpoints under their own class's repair margin at one stage, read from the
+hold_margins table of flow/hold_margins.tcl. An endpoint takes the margin of the class of its worst
+hold path: a path from scan_in takes scan_in's, one from another input port data_inputs'. The repair
+also gives a register's pin that an input port reaches the port's margin when that is the higher,
+which this count does not see.
 """
 
 import argparse
 import csv
+import re
 import statistics
 import sys
 
@@ -227,6 +235,73 @@ def worst(arguments):
                   f"(launch clock {launch}, capture clock {capture} ps)")
 
 
+# The repair classes of flow/hold_margins.tcl for each class of this script
+REPAIR_CLASSES = {
+    "SI same leaf": "si_same_leaf",
+    "SI across leaves": "si_across",
+    "D gather": "d_gather",
+    "D lanes": "d_lanes",
+    "D decoder": "d_decoder",
+    "D matrix input": "d_matrix_input",
+    "D x load": "d_x_load",
+    "D permutation": "d_permutation",
+    "D APB, CDC, control": "d_control",
+    "SRAM inputs": "sram",
+    "clock-gate enables": "clock_gate",
+    "output ports": "data_outputs",
+}
+
+
+def repair_margins(path, stage):
+    try:
+        text = open(path, encoding="utf-8").read()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    found = re.search(r"^set hold_margins \{\n(.*?)^\}", text, re.M | re.S)
+    if not found:
+        raise InputError(f"{path}: no hold_margins table")
+    margins = {}
+    for line in found.group(1).splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            raise InputError(f"{path}: hold_margins line '{line.strip()}' is not a class and two margins")
+        try:
+            margins[fields[0]] = float(fields[1 if stage == "tree" else 2])
+        except ValueError:
+            raise InputError(f"{path}: margins of {fields[0]} are not numbers") from None
+    return margins
+
+
+def repair_class(row):
+    if row["class"] == "input ports":
+        return "scan_in" if row["start"].startswith("scan_in") else "data_inputs"
+    if row["class"] not in REPAIR_CLASSES:
+        raise InputError(f"endpoint {row['endpoint']} of class {row['class']} has no repair class")
+    return REPAIR_CLASSES[row["class"]]
+
+
+def own(arguments):
+    rows = read(arguments.file)["hold"]
+    margins = repair_margins(arguments.margins_file, arguments.stage)
+    groups = {}
+    for row in rows.values():
+        name = repair_class(row)
+        if name not in margins:
+            raise InputError(f"{arguments.margins_file} has no margin for class {name}")
+        groups.setdefault(name, []).append(row)
+    lines = []
+    under_all = 0
+    for name in sorted(groups):
+        members = groups[name]
+        under = sum(row["slack"] < margins[name] for row in members)
+        under_all += under
+        lines.append([name, f"{margins[name]:g}", len(members), f"{min(row['slack'] for row in members):.1f}", under])
+    lines.append(["all", "", len(rows), f"{min(row['slack'] for row in rows.values()):.1f}", under_all])
+    table(f"Hold endpoints under their class's {arguments.stage} margin ({arguments.margins_file}), "
+          f"{arguments.file}", ["repair class", "margin", "endpoints", "worst", "under"], lines)
+    print(f"OWN_MARGIN {under_all} of {len(rows)} endpoints under their class's {arguments.stage} margin")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -248,6 +323,11 @@ def main():
     command.add_argument("file")
     command.add_argument("--paths", type=int, default=3)
     command.set_defaults(run=worst)
+    command = commands.add_parser("own")
+    command.add_argument("file")
+    command.add_argument("--stage", choices=("tree", "global_route"), required=True)
+    command.add_argument("--margins-file", default="flow/hold_margins.tcl")
+    command.set_defaults(run=own)
     arguments = parser.parse_args()
     try:
         arguments.run(arguments)

@@ -6,7 +6,7 @@
 #     in modes func and shift (measure_endpoints.tcl), then hold endpoints by class under each margin
 #     for those and for the flow's own endpoint files of the tree and global route, the shift between
 #     those stages, skew between registers that talk at SS and the worst path of each class
-#     (endpoint_classes.py)
+#     and the endpoints under their own class's repair margin (endpoint_classes.py)
 #   - hold buffers by class on final.odb (hold_buffers.tcl, judged against HOLD_BUFFERS_MAX when set)
 #   - the clock trees at SS with the SPEF (clock_tree.tcl)
 #   - the floorplan check, with the chain order against scan_chains.txt, on cts.odb and final.odb,
@@ -94,7 +94,18 @@ shifts() {
     python3 "$classes" shift "$reports/cts.endpoints.csv" "$reports/global_route.endpoints.csv" --below 30 &&
         python3 "$classes" shift "$reports/global_route_repaired.endpoints.csv" "$out/spef_fast_func.csv" --below 30
 }
+# Endpoints under their own class's repair margin (flow/hold_margins.tcl): the tree's after its
+# repair, global route's before and after its repair, and the routed build's at each corner
+own_margins() {
+    python3 "$classes" own "$reports/cts.endpoints.csv" --stage tree &&
+        python3 "$classes" own "$reports/global_route.endpoints.csv" --stage global_route &&
+        python3 "$classes" own "$reports/global_route_repaired.endpoints.csv" --stage global_route &&
+        for corner in slow typical fast; do
+            python3 "$classes" own "$out/spef_${corner}_func.csv" --stage global_route || return 1
+        done
+}
 step counts counts
+step own_margins own_margins
 step shifts shifts
 step skew python3 "$classes" skew "$out/spef_slow_func.csv" --paths 8
 step worst_slow python3 "$classes" worst "$out/spef_slow_func.csv"
