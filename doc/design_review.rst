@@ -276,7 +276,7 @@ finding changed the plan, and each has the run or check that answers it.
        SDC. scan_in has a class of its own (36 ps at the tree, 32 at global route), sized from the
        29.4 ps that scan_in[5] lost at SS. flow/func.sdc and flow/shift.sdc are unchanged.
      - Hold endpoints under margin by class at the tree, global route and the routed extraction, on
-       1.0's build (run 09) and on each new attempt (run 10).
+       1.0's build (run 09), on each new attempt (run 10) and on the release build (run 12).
    * - R19
      - high
      - A tree margin below global route's (start 3a of run 07: 15 ps against 20) left global route
@@ -293,6 +293,8 @@ finding changed the plan, and each has the run or check that answers it.
        buffers the endpoints that hold repair leaves, and make eco ends with a timing session for
        each mode and corner (flow/eco_check.tcl) that fails the stage on a negative slack.
      - The ECO on a new routed build with a residual in both modes, with its time and memory (run 10).
+       In the release run (run 12) it found nothing to mend; the fallback and the retry have met no
+       case that needs them.
    * - R21
      - medium
      - Re-stitching the chains after the tree without rewriting scan_chains.txt passes CI and the own
@@ -303,4 +305,5 @@ finding changed the plan, and each has the run or check that answers it.
        kept together and in order and chain 7 on pclk alone, and scan_chains.txt is rewritten in the
        same session.
      - tests/flow/check_floorplan.tcl compares the traced order of every chain with scan_chains.txt
-       (seen to fail on a swapped pair); scan shift and the floorplan check on cts.odb (run 10).
+       (seen to fail on a swapped pair); scan shift and the floorplan check on cts.odb (runs 10
+       and 12).

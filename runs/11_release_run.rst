@@ -82,7 +82,7 @@ stages took less time than run 07's with the same thread count.
 The router's count per iteration was the same as run 07's (19,217, 2,918, 2,235, 82, 5, 5, 0), in
 32 minutes. The whole make took 85 minutes: the flow from 10:48 to 11:50 UTC, then the sign-off run
 (1,398 s) with the own checks beside it. The layout picture that flow/layout_picture.py draws from
-this build's final DEF is byte for byte the committed runs/layout.png of run 07 (same MD5).
+this build's final DEF is byte for byte the committed runs/layout.png of run 07 (same MD5; kept as runs/layout_release_1.0.png since release 1.1).
 
 Sign-off
 --------

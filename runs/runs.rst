@@ -137,3 +137,13 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 8,905 cells (4,604 hold buffers)
      - 13_recovery_attempts.rst
+   * - 12
+     - f7d4dc1 (make release from an empty build folder, 14 threads from flow/flow.mk)
+     - GDS, views, SIGNOFF PASS with --release (record matched run 11's), own checks pass; release 1.1
+     - +72.7 (sign-off, routed)
+     - 0
+     - +9.9 (sign-off, FF; +26.2 at SS)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 8,905 cells (4,604 hold buffers), 3,511 macros
+     - 14_release_run.rst
