@@ -5,12 +5,14 @@ Mealhada-SPMV is delivered as a flat hard block, mealhada_spmv, for the 64 slice
 accelerator. This note gives what the top level needs to place, connect, time and power it. Ports and
 registers are specified in the interface description, and the behaviour in the specification.
 
-Every figure below comes from run 08, the release run of release 1.0 (`make release` of commit
-55123f6 from an empty build folder, runs/11_release_run.rst), and names its source: the whole
+Every figure below comes from run 12, the release run of release 1.1 (`make release` of commit
+f7d4dc1 from an empty build folder, runs/14_release_run.rst), and names its source: the whole
 ``signoff run --release`` on that build (report.json, whose recorded figures match runs/signoff.csv),
 or OpenSTA on the views that ``make views`` built in it, as read by tests/own/views_readback.sh. Each
-topic keeps its figures in one table so that they can be updated in place. Run 08's figures are
-those of run 07, the signed-off closure run, and so is its layout picture.
+topic keeps its figures in one table so that they can be updated in place. Run 12's figures are
+those of run 10 B's build, which run 11 recorded, and its final layout is byte for byte B's. Release
+1.1 has the outline, pins and abstract of release 1.0 (the LEF views of runs 08 and 12 differ in
+their date line only); its clock tree, scan chains and hold buffers differ.
 
 Outline and placement
 ---------------------
@@ -19,7 +21,7 @@ Outline and placement
    :header-rows: 1
 
    * - Item
-     - Value (run 08)
+     - Value (run 12)
    * - Die
      - 191.808 x 137.160 um, long side east to west, origin at the south-west corner (LEF FOREIGN
        0 0, GDS top cell mealhada_spmv with its boundary on 235/0 at the die)
@@ -33,7 +35,7 @@ Pins
 ----
 
 Signal pins are 0.024 um wide at the die edge: M4 on the west and east edges, M5 on the south
-edge. Positions are pin centres along the edge, from the origin, in run 08's abstract.
+edge. Positions are pin centres along the edge, from the origin, in run 12's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +82,7 @@ the top level's M9 grid or bumps must land on. The abstract has no other M9 obst
    :header-rows: 1
 
    * - Layer
-     - In the abstract (run 08)
+     - In the abstract (run 12)
    * - M1 to M6
      - obstruction over the whole outline
    * - M7
@@ -104,34 +106,38 @@ the netlist with the SPEF.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 08)
+   * - Figure (run 12)
      - SS
      - TT
      - FF
      - Source
    * - clk, mean arrival with BUFx4 on the pin
-     - 264.1 ps
-     - 194.9 ps
-     - 156.4 ps
+     - 266.3 ps
+     - 196.3 ps
+     - 157.4 ps
      - signoff clock_arrival
    * - pclk, mean arrival with BUFx4 on the pin
-     - 135.3 ps
-     - 98.0 ps
-     - 77.3 ps
+     - 135.0 ps
+     - 97.8 ps
+     - 77.2 ps
      - signoff clock_arrival
    * - clk, insertion delay from the pin
-     - 236.4 ps
-     - 179.7 ps
-     - 147.0 ps
+     - 238.4 ps
+     - 181.0 ps
+     - 147.9 ps
      - views read-back
    * - pclk, insertion delay from the pin
-     - 122.3 ps
-     - 89.8 ps
-     - 71.5 ps
+     - 122.2 ps
+     - 89.7 ps
+     - 71.4 ps
      - views read-back
 
-Sign-off also gives a clock skew of 72.8 ps, a skew across the clk port registers of 33.3 ps at SS
-in mode func (limit 55.6 ps) and 38.3 ps in mode shift, and a worst clock slew of 41.3 ps at TT.
+Sign-off also gives a clock skew of 68.3 ps, a skew across the clk port registers of 37.1 ps at SS
+in mode func (limit 55.6 ps; the latest is u_mat_in.entry_data[0][145] at 303.4 ps) and 37.1 ps in
+mode shift, and a worst clock slew of 55.0 ps at TT (limit 60 ps). Against release 1.0 the skew fell
+from 72.8 ps, and the port skew rose from 33.3 ps and the slew from 41.3 ps: each SRAM's clock
+buffer now hangs a level higher in the tree, and the input column is still clocked late (see Open
+items).
 
 Port budgets and slack
 ----------------------
@@ -139,9 +145,9 @@ Port budgets and slack
 The budget is the time that the statement of work gives to the logic outside the block, as input or
 output delay against the mean arrival. The minimum delay is 0 on every port. The slack columns are
 the worst of the paths from an interface's inputs or to its outputs in mode func, timed by OpenSTA
-with the func.sdc view on run 08's final netlist and SPEF and the kit's Liberty (views read-back). On
-the whole design they give sign-off's figures at SS (setup +48.5 ps, hold +9.8 ps) and hold at FF
-(+11.5 ps); setup at FF reads +292.1 ps here and +290.5 ps in sign-off.
+with the func.sdc view on run 12's final netlist and SPEF and the kit's Liberty (views read-back). On
+the whole design they give sign-off's figures at SS (setup +72.7 ps, hold +26.2 ps) and hold at FF
+(+9.9 ps); setup at FF reads +272.8 ps here and +273.0 ps in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -156,87 +162,94 @@ the whole design they give sign-off's figures at SS (setup +48.5 ps, hold +9.8 p
    * - s_mat inputs
      - clk
      - 610 ps
-     - +123.2
-     - +292.1
-     - +72.6
-     - +20.2
+     - +89.8
+     - +272.8
+     - +72.0
+     - +13.6
    * - s_mat_tready
      - clk
      - 610 ps
-     - +186.2
-     - +317.6
-     - +175.5
-     - +92.1
+     - +176.8
+     - +315.8
+     - +181.2
+     - +92.3
    * - s_x inputs
      - clk
      - 500 ps
-     - +108.2
-     - +312.6
-     - +87.9
-     - +23.4
+     - +127.8
+     - +326.3
+     - +81.2
+     - +20.3
    * - s_x_tready
      - clk
      - 500 ps
-     - +93.4
-     - +309.2
-     - +211.6
-     - +108.4
+     - +129.3
+     - +331.5
+     - +184.7
+     - +93.3
    * - m_res outputs
      - clk
      - 440 ps
-     - +283.2
-     - +443.4
-     - +95.6
-     - +50.4
+     - +288.8
+     - +449.6
+     - +93.3
+     - +46.6
    * - m_res_tready
      - clk
      - 440 ps
-     - +132.6
-     - +375.5
-     - +86.0
-     - +31.7
+     - +157.1
+     - +385.4
+     - +69.5
+     - +28.3
    * - APB inputs
      - pclk
      - 4 ns
-     - +1552.1
-     - +1731.2
-     - +54.3
-     - +20.3
+     - +1548.1
+     - +1728.4
+     - +55.5
+     - +21.1
    * - APB outputs
      - pclk
      - 4 ns
-     - +1552.1
-     - +1731.2
-     - +74.5
-     - +34.7
+     - +1548.1
+     - +1728.4
+     - +74.1
+     - +34.4
    * - scan_in
      - clk, pclk
      - none in func (4 ns in shift)
-     - +610.2
-     - +841.0
-     - +9.8
-     - +11.7
+     - +570.0
+     - +818.3
+     - +44.9
+     - +20.2
    * - scan_out
      - clk, pclk
      - none in func (4 ns in shift)
-     - +813.1
-     - +946.8
-     - +107.6
-     - +52.0
+     - +799.0
+     - +944.8
+     - +120.0
+     - +55.1
    * - rst_n, presetn
      - clk, pclk
      - asynchronous
-     - +944.2
-     - +1027.7
+     - +946.0
+     - +1028.7
      - none
      - none
 
 s_apb_prdata and s_apb_pslverr are combinational from s_apb_paddr, and s_apb_pready from s_apb_psel
 and s_apb_penable, so the worst APB path runs through the block from input to output inside both
 4 ns budgets. In mode func the scan ports carry no data, and only their wires to the first flop and
-from the last flop of each chain are bounded (1,111 ps). The thinnest hold on scan_in (+9.8 ps at SS)
-is the path from scan_in[5] to the first flop of chain 5 (g_lane[4].u_lane.add2_row[6]), which the
-top level's scan routing must not make faster.
+from the last flop of each chain are bounded (1,111 ps). The thinnest hold at the inputs is on
+s_mat_tdata at FF (+13.6 ps, s_mat_tdata[150] into u_mat_in.entry_data[0][150]), and on scan_in
++44.9 ps at SS and +20.2 ps at FF; in release 1.0 scan_in bound at SS (+9.8 ps).
+
+The SDC views give each port delay against the clock pin of the register nearest the mean arrival
+at SS. At FF that register (u_gather.iss_same_bank[3][7]) arrives at 158.7 ps, 1.3 ps after the
+mean, so input holds at FF read a little more in the views than in the flow's own constraints, which
+place the budget at each corner's mean: s_mat_tdata[150] has +11.1 ps at FF there
+(tests/own/measure_endpoints.tcl on final.odb with the SPEF, run 12) against +13.6 ps in the view.
+At SS the two agree (+72.0 ps).
 
 Resets
 ------
@@ -267,7 +280,7 @@ chain's length and parity to scan_chains.txt in its build folder.
 
    * - Chain
      - Clock
-     - Flops (run 08)
+     - Flops (run 12)
      - Parity
    * - 0, 1, 2
      - clk
@@ -292,8 +305,8 @@ chain's length and parity to scan_chains.txt in its build folder.
 
 Mode shift times scan_en with an input delay of 40% of the shift period against both clk and pclk
 and a minimum of 0, so the top level must drive scan_en within the same 4 ns budget as the other
-scan ports. In run 08 scan_en has +3,276.5 ps of setup slack at SS and +4,182.9 ps at FF, and +99.4
-ps and +31.0 ps of hold (views read-back, shift.sdc view).
+scan ports. In run 12 scan_en has +3,377.6 ps of setup slack at SS and +4,235.3 ps at FF, and +98.8
+ps and +30.8 ps of hold (views read-back, shift.sdc view).
 
 Power and IR drop
 -----------------
@@ -304,12 +317,13 @@ drop are estimates.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 08, signoff power and ir)
+   * - Figure (run 12, signoff power and ir)
      - Value
    * - Power on the workload run, TT
-     - 65.2 mW, of which 40.6 mW in the SRAMs, 7.6 mW in the clock network and 1.4 mW leakage
+     - 64.7 mW, of which 40.6 mW in the SRAMs, 7.6 mW in the clock network and 1.4 mW leakage
+       (release 1.0: 65.2 mW)
    * - Static IR drop, 1.5 mW in each SRAM, fed over the M9 pins
-     - 1.11% (7.8 mV)
+     - 1.11% (7.8 mV) on VSS, 0.97% (6.8 mV) on VDD
 
 The 3% static IR-drop limit is the block's share. A top level that adds its own drop must take it
 from its own budget, since the drops add.
@@ -361,11 +375,11 @@ final netlist has SDFHx1. It has no chains (scan_in is unused and scan_out is ti
 RTL), no clock tree and none of the buffers that placement, the clock tree and repair add. scan_en
 still reaches the clock gates' test enables and scan_mode the bypass of the reset synchronizers, as
 in the RTL. Sign-off's equivalence check proves the final netlist equal to this one with scan_en and
-scan_mode held at 0 (run 08: pass). It serves for functional gate-level simulation and top-level
+scan_mode held at 0 (run 12: pass). It serves for functional gate-level simulation and top-level
 equivalence, not for timing, since the SPEF belongs to the final netlist.
 
 The kit has one set of extraction rules, with a single process corner, so one SPEF serves every
-corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 08 is the
+corner. Sign-off extracts with the same rules and via resistances, and its SPEF of run 12 is the
 same file apart from the date line (compared at SS, TT and FF). The Liberty corners differ in their cells only.
 
 The flow's own SDC (flow/func.sdc, flow/shift.sdc) places each port budget at the clock tree's
@@ -436,7 +450,7 @@ with a FAIL line if a view can't be read or checks out wrong.
        stand alone (no line sources a file, the helper undefined after reading) and read without a
        warning, and the slack of each interface (the table above)
 
-Every view has the same 652 signal pins. On run 08's views the script passes, with the figures in the tables of this note. A truncated LEF fails the LEF read (a parser error) and the GDS checks
+Every view has the same 652 signal pins. On run 12's views the script passes, with the figures in the tables of this note. A truncated LEF fails the LEF read (a parser error) and the GDS checks
 (no obstruction or pin covers the layout's M7 and M9 shapes). A SPEF without one net's parasitics
 fails the annotation check.
 
@@ -447,7 +461,7 @@ block's pin: the latest and earliest arrival at the interface's outputs, and the
 arrival at its inputs that still meets setup and hold. Paths from inputs straight to outputs (the
 APB's pslverr) are set aside. The error is positive where the abstract is optimistic: an output
 earlier for setup or later for hold, or an input window wider, than the netlist gives. Figures of
-run 08's views (MODEL lines of the read-back); they equal run 07's.
+run 12's views (MODEL lines of the read-back).
 
 .. list-table::
    :header-rows: 1
@@ -460,122 +474,122 @@ run 08's views (MODEL lines of the read-back); they equal run 07's.
      - FF: abstract / netlist
      - Error FF
    * - s_mat, latest output arrival (setup at the top)
-     - 508.8 / 535.1
-     - +26.3
-     - 369.4 / 388.7
-     - +19.3
-     - 289.8 / 305.1
-     - +15.3
+     - 517.4 / 544.0
+     - +26.6
+     - 375.4 / 394.9
+     - +19.5
+     - 294.3 / 309.7
+     - +15.4
    * - s_mat, earliest output arrival (hold at the top)
-     - 506.2 / 400.2
-     - +106.0
-     - 366.5 / 295.4
-     - +71.1
-     - 285.6 / 234.4
-     - +51.2
+     - 514.4 / 410.3
+     - +104.1
+     - 372.7 / 302.2
+     - +70.5
+     - 290.4 / 239.3
+     - +51.1
    * - s_mat, latest input arrival that meets setup
-     - 1025.1 / 1000.1
-     - +25.0
-     - 1059.8 / 1041.5
-     - +18.3
-     - 1078.0 / 1063.3
-     - +14.7
+     - 995.2 / 968.6
+     - +26.6
+     - 1039.9 / 1020.5
+     - +19.4
+     - 1063.4 / 1048.0
+     - +15.4
    * - s_mat, earliest input arrival that meets hold
-     - 130.9 / 149.7
-     - +18.8
-     - 112.6 / 126.7
-     - +14.1
-     - 104.2 / 116.3
-     - +12.1
-   * - s_x, latest output arrival (setup at the top)
-     - 701.9 / 737.8
-     - +35.9
-     - 512.9 / 539.3
-     - +26.4
-     - 402.6 / 423.5
-     - +20.9
-   * - s_x, earliest output arrival (hold at the top)
-     - 696.2 / 436.3
-     - +259.9
-     - 500.6 / 319.3
-     - +181.3
-     - 388.6 / 250.7
-     - +137.9
-   * - s_x, latest input arrival that meets setup
-     - 910.6 / 881.3
-     - +29.3
-     - 964.1 / 942.3
-     - +21.8
-     - 993.9 / 976.4
-     - +17.5
-   * - s_x, earliest input arrival that meets hold
-     - 117.1 / 136.4
-     - +19.3
-     - 98.2 / 114.1
-     - +15.9
-     - 100.4 / 113.8
-     - +13.4
-   * - m_res, latest output arrival (setup at the top)
-     - 578.3 / 608.0
-     - +29.7
-     - 422.5 / 444.3
-     - +21.8
-     - 331.9 / 349.2
-     - +17.3
-   * - m_res, earliest output arrival (hold at the top)
-     - 351.9 / 320.3
-     - +31.6
-     - 262.7 / 239.8
-     - +22.9
-     - 210.2 / 192.7
-     - +17.5
-   * - m_res, latest input arrival that meets setup
-     - 873.7 / 842.3
-     - +31.4
-     - 952.7 / 930.0
-     - +22.7
-     - 995.5 / 977.8
-     - +17.7
-   * - m_res, earliest input arrival that meets hold
-     - 118.5 / 136.3
-     - +17.8
-     - 100.7 / 113.9
+     - 133.6 / 152.7
+     - +19.1
+     - 119.9 / 136.4
+     - +16.5
+     - 114.3 / 127.5
      - +13.2
-     - 91.9 / 105.4
+   * - s_x, latest output arrival (setup at the top)
+     - 667.0 / 701.5
+     - +34.5
+     - 488.0 / 513.5
+     - +25.5
+     - 383.7 / 404.0
+     - +20.3
+   * - s_x, earliest output arrival (hold at the top)
+     - 663.2 / 413.8
+     - +249.4
+     - 475.8 / 304.2
+     - +171.6
+     - 369.1 / 240.3
+     - +128.8
+   * - s_x, latest input arrival that meets setup
+     - 927.7 / 898.8
+     - +28.9
+     - 980.2 / 958.8
+     - +21.4
+     - 1009.4 / 992.3
+     - +17.1
+   * - s_x, earliest input arrival that meets hold
+     - 126.9 / 145.9
+     - +19.0
+     - 113.4 / 130.3
+     - +16.9
+     - 108.8 / 122.3
      - +13.5
+   * - m_res, latest output arrival (setup at the top)
+     - 572.8 / 602.0
+     - +29.2
+     - 418.6 / 440.1
+     - +21.5
+     - 328.8 / 345.9
+     - +17.1
+   * - m_res, earliest output arrival (hold at the top)
+     - 353.8 / 322.4
+     - +31.4
+     - 263.9 / 241.4
+     - +22.5
+     - 210.8 / 193.6
+     - +17.2
+   * - m_res, latest input arrival that meets setup
+     - 896.9 / 866.4
+     - +30.5
+     - 968.8 / 946.7
+     - +22.1
+     - 1007.8 / 990.5
+     - +17.3
+   * - m_res, earliest input arrival that meets hold
+     - 140.3 / 157.2
+     - +16.9
+     - 115.8 / 128.4
+     - +12.6
+     - 103.3 / 113.5
+     - +10.2
    * - APB, latest output arrival (setup at the top)
-     - 447.8 / 470.6
-     - +22.8
-     - 315.1 / 331.2
-     - +16.1
-     - 240.8 / 253.2
-     - +12.4
+     - 450.6 / 473.6
+     - +23.0
+     - 319.5 / 335.9
+     - +16.4
+     - 244.0 / 256.7
+     - +12.7
    * - APB, earliest output arrival (hold at the top)
-     - 248.3 / 219.3
+     - 248.4 / 219.4
      - +29.0
-     - 176.0 / 156.4
-     - +19.6
-     - 135.1 / 120.7
+     - 176.2 / 156.5
+     - +19.7
+     - 135.2 / 120.8
      - +14.4
    * - APB, latest input arrival that meets setup
-     - 9151.2 / 9099.6
-     - +51.6
-     - 9394.9 / 9358.3
-     - +36.6
-     - 9529.3 / 9501.0
-     - +28.3
+     - 9131.9 / 9079.2
+     - +52.7
+     - 9385.3 / 9348.2
+     - +37.1
+     - 9523.4 / 9494.9
+     - +28.5
    * - APB, earliest input arrival that meets hold
-     - 52.4 / 63.2
-     - +10.8
-     - 45.1 / 52.8
+     - 51.1 / 62.0
+     - +10.9
+     - 44.1 / 51.8
      - +7.7
-     - 41.9 / 47.9
+     - 41.1 / 47.1
      - +6.0
 
 Every figure of the abstract is optimistic. The earliest output arrivals of s_mat_tready and
-s_x_tready are the largest errors (106 and 260 ps at SS): each of those outputs is the AND of a
+s_x_tready are the largest errors (104 and 249 ps at SS): each of those outputs is the AND of a
 flop and the synchronized reset, and the model keeps only the late clock-to-output. The other
-errors, 6 to 52 ps, are mostly the on-chip variation that the model leaves out (5% on each side of
+errors, 6 to 53 ps, are mostly the on-chip variation that the model leaves out (5% on each side of
 the block's clock tree and paths). Top-level sign-off must therefore use the netlist with the SPEF.
 
 What sign-off left out
@@ -584,8 +598,8 @@ What sign-off left out
 - drc judged 56 of 280 windows of the layout in the release run. Nine more draws (--seed 1 to 9)
   on the same build passed as well; together the ten reached an estimated 184 windows, and the other
   96, mostly in the bank row along the north edge and along the east and south edges, were not
-  judged (runs/11_release_run.rst). The markers in the 15 rules that stock blocks break are not
-  judged.
+  judged (runs/14_release_run.rst). The markers in the 14 to 16 rules that stock blocks break are
+  not judged.
 - SRAM timing comes from the kit's typical view at every corner, derated by 10% instead of 5%, so
   every path through an SRAM has an estimated slack.
 - SRAM power and the IR drop rest on the macro's abstract, so they are estimates.
@@ -595,3 +609,6 @@ Open items
 
 - The Liberty view is a planning view, optimistic in every measured figure (see the read-back
   comparison); time the block at top-level sign-off with the netlist and the SPEF.
+- The x load and matrix input columns are clocked about 25 and 11 ps after the mean arrival at SS,
+  which sets the port skew (37.1 ps, limit 55.6 ps) and keeps about 2,340 hold buffers on their data
+  inputs.

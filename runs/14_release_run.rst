@@ -160,7 +160,10 @@ figures of runs/13_recovery_attempts.rst.
      - 0.18%
      - 0.18% (110 of 62,600)
 
-Power is signoff's (report.json of run 12) at the rounding the report gives.
+Power is signoff's (report.json of run 12), in mW as the report gives it: power_mw
+64.72019049522358, internal 40.36453795050764, switching 7.996952580518314, leakage
+1.3587002143768123; clock 7.633089009574601, sequential 9.585300648303985, combinational
+6.921038184664711, macro 40.580762652680285.
 
 Endpoints under their own class's repair margin (``endpoint_classes.py own``, new in this run's
 commits and first run here; mode func): 29 of 20,367 after the tree's repair, on the tree's estimate
@@ -189,6 +192,33 @@ runs the command itself.
 ``endpoint_classes.py own`` fails on a margins file without the si_across line (no margin for class
 si_across), with a line of one margin, with a margin that is not a number, and on a missing file.
 
+More drc draws
+--------------
+
+After the release run, `signoff run signoff/mealhada_spmv.toml --only drc --seed K -j 3 -D
+flow=build/flow` in the release checkout, each with its own --out, three at a time, for K = 1 to 9:
+each passed (``PASS drc 3 of 3 items``, 0 markers in the judged rules, 588 to 657 s), with 20,680
+to 22,733 markers in the 14 to 16 rules that stock blocks break, which are not judged.
+flow/drc_windows.py on the release run's sign-off folder and the nine draws estimates that they
+reached 184 of the 280 windows (56, then 37, 28, 20, 10, 8, 7, 6, 8 and 4 new), the same count as
+release 1.0's ten draws; the 96 others, mostly in the bank row along the north edge and along the
+east and south edges, were judged by none::
+
+    ##.###.#.....#...#..
+    ##.###..........##..
+    ######...........#..
+    ######.#...#....##..
+    ####.#######..#..#..
+    ####.#############..
+    ##############.###..
+    ##################..
+    ##################..
+    .#################..
+    ###################.
+    ##.###########.####.
+    #..###########.#....
+    .........###........
+
 The layout picture
 ------------------
 
@@ -199,7 +229,6 @@ final DEF, is kept as runs/layout_release_1.0.png.
 What was not run
 ----------------
 
-- drc judged signoff's sample of 56 of the 280 windows in the release run; the draws with other
-  seeds are recorded below if they ran on this build.
+- drc judged an estimated 184 of the die's 280 windows in ten draws; the other 96 were not judged.
 - The ECO's fallback and its DRT-1231 retry met no case that needs them (nothing to mend).
 - No power run with its own --out: the split above is the release run's report.
