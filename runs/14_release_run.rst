@@ -5,7 +5,8 @@ Commit f7d4dc1 of main, checked out clean into a folder of its own, with build/ 
 folder under /var/cache and nothing on the command line: ``make release``, so every OpenROAD stage ran
 with the 14 threads that flow/flow.mk fixes, and the sign-off step was ``signoff run --release``
 with the own checks beside it (tests/signoff.sh). The commits after f7d4dc1 change the run records,
-the documents and tests/own/measure_build.sh only, none of the flow's inputs. The build folder is
+the documents, the layout picture and two measuring scripts in tests/own only, none of the flow's
+inputs. The build folder is
 left in place.
 
 Result
@@ -47,7 +48,7 @@ against release 1.0's release run (run 08):
    * - floorplan, power grid
      - 9, 45
      - 0.6, 1.2
-     - as run 12
+     - 11, 50
    * - placement
      - 294
      - 1.7
@@ -74,7 +75,7 @@ against release 1.0's release run (run 08):
      -
    * - sign-off with the own checks
      - 721 (the own checks beside it)
-     - 
+     - not measured
      - 1,398
 
 From the first stage to the views took 56 min (21:01:16 to 21:57:20 UTC), and the sign-off step 12
@@ -94,8 +95,8 @@ corner::
 Measured on the release build
 -----------------------------
 
-``tests/own/measure_build.sh /var/cache/rel11/flow OUT 3`` with HOLD_BUFFERS_MAX=6190 ran the
-scripts of run 09 on the release build (17 steps, all with status 0, about 3 minutes): every
+``tests/own/measure_build.sh FLOW_DIR OUT 3`` with HOLD_BUFFERS_MAX=6190 ran the scripts of run 09
+on the release build folder (17 steps, all with status 0, about 3 minutes): every
 endpoint at SS, TT and FF in both modes on final.odb with the views' SPEF, one corner and mode a
 session; counts by class; the shift between stages; skew at SS; hold buffers; the clock trees; the
 floorplan check with the chain order on cts.odb and final.odb; the scan shift on cts.odb; and, in a
