@@ -228,7 +228,8 @@ The registers are 32 bits wide, on pclk, at byte offsets of s_apb_paddr.
      - STATUS
      - RO, W1C
      - 0x0000_0000
-     - [0] busy (RO). [5:1] events (W1C), see below. [31:6] read 0.
+     - [0] busy (RO). [6:1] events (W1C), see below. [31:7] read 0. Bit 6 comes with release 1.3
+       and reads 0 in releases 1.0 to 1.2.
    * - 0x0C
      - STALLS
      - RO, write clears
@@ -261,6 +262,10 @@ The registers are 32 bits wide, on pclk, at byte offsets of s_apb_paddr.
    * - 5
      - x format
      - an x load ended at a TLAST that was not beat 255, or beat 255 came without TLAST
+   * - 6
+     - nonfinite (release 1.3)
+     - m_res presented a result whose exponent field (bits 30:23) is all ones, an infinity or the
+       NaN
 
 A power-on reset is a reset of clk too, so bit 1 reads 1 soon after power-on, once the first round
 has run. Software clears it when it starts the engine.
@@ -451,11 +456,21 @@ each, so an event shows in the registers within two rounds (about 100 ns) of hap
 wait on clk, and a clear acts at once. The clk side keeps every event that arrives while it answers,
 for this round or the next, so no event is lost outside a reset.
 
-Bits 1 to 5 of STATUS are W1C. A write of 1 clears the bit and a write of 0 leaves it. Writes to bit 0
+Bits 1 to 6 of STATUS are W1C. A write of 1 clears the bit and a write of 0 leaves it. Writes to bit 0
 are ignored. STALLS counts the cycles in which a slot is held at the gather stage by a bank conflict,
 beyond the first cycle of the slot. A slot costs the largest number of distinct words asked of one of
 its banks, less one. Holds for result credits are not counted. STALLS saturates at 0xFFFF_FFFF and is
 cleared by any write to it.
+
+The nonfinite bit lets a solver stop a diverging iteration without scanning the results. The event
+is taken from m_res itself, in every cycle in which m_res_tvalid is 1 and m_res_tdata has an
+exponent field of all ones, so it can come before the beat is taken, as AXI4-Stream commits a beat
+once TVALID is up. A result held on m_res with m_res_tready low raises the event again in every cycle,
+so a clear while it is held is followed by the bit again within two rounds. Only rows 0 to
+WINDOW_ROWS - 1 leave on m_res, so a result written at a row index of WINDOW_ROWS or more never sets
+the bit, and a row that was never written leaves as +0.0. The largest finite value (0x7F7FFFFF) and
+results flushed to zero leave the bit clear. The event travels in the rounds like format or duplicate
+row, so it shows in STATUS within about 100 ns of the beat.
 
 busy is the active level of the last round, or 1 after a CTRL write until a round that began after
 the write has arrived. The engine is active from the start of a window until the last result of its
@@ -503,8 +518,16 @@ outcome. The sections below give the detail.
      - whether one more window starts is free
    * - CTRL write in the cycle a round arrives
      - busy shows 1 until a round that began after the write has arrived
-   * - STATUS W1C write in the cycle an event arrives
+   * - STATUS W1C write in the cycle an event arrives (bits 1 to 6)
      - the arriving event is kept (the bit stays set)
+   * - STATUS W1C of bit 6 while a non-finite result waits on m_res with m_res_tready low
+     - the bit clears and is set again by the next round, since the held result raises the event in
+       every cycle
+   * - reset of clk with a non-finite event that has not reached STATUS
+     - the event is dropped with the other events that the clk side holds. A bit 6 that STATUS
+       already shows stays set, and the result sets it again when its window is run again
+   * - reset of pclk with a non-finite event held on the clk side
+     - STATUS clears, and the event sets bit 6 in the first round after the reset
    * - STALLS write in the cycle a count arrives
      - the arriving count is kept (STALLS takes that count)
    * - APB access during or just after either reset
@@ -584,12 +607,14 @@ port changes. Releasing both resets together gives the power-on state.
    * - rst_n alone
      - The engine, buffers, FIFOs and credits are cleared and the window in progress is lost.
        s_x_tready, s_mat_tready and m_res_tvalid fall at a clk edge, so a result packet can end
-       without its TLAST. The engine stays idle until it sees RUN 0 then 1.
+       without its TLAST. The events that the clk side holds and has not yet sent are dropped. The
+       engine stays idle until it sees RUN 0 then 1.
      - APB works normally and the registers keep their values. No round runs, so busy keeps its last
        level. The first round after the reset sets STATUS bit 1 and reports the engine idle.
    * - presetn alone
      - The window in progress finishes and no new one starts, because RUN is cleared. Events not yet
-       sent are kept and can appear in STATUS and STALLS after the reset.
+       sent are kept and can appear in STATUS and STALLS after the reset. This includes a non-finite
+       result sent on m_res during the reset, which sets bit 6 after it.
      - The registers return to their reset values. RUN is cleared one pclk cycle before WINDOW_ROWS,
        so the clk side never samples a changing size. s_apb_pready is 0 until the synchronized presetn
        is released, and busy reads 0 until the first round reports the engine again.

@@ -71,6 +71,42 @@ model/spmv_model.py. The duplicate error looks at all 256 written flags, so a se
 at or above WINDOW_ROWS also sets it. The peak span takes off header beats only, and dropped beats
 count as slot time.
 
+Non-finite results
+------------------
+
+Release 1.3 adds STATUS bit 6, which a result sent on m_res as an infinity or the NaN sets. The
+released model stays as it is, and the change is the patch eco/nonfinite/model.patch, which make
+applies to a copy. The patched model sets bit 6 for a window when one of its rows 0 to
+WINDOW_ROWS - 1 holds a value whose exponent field is all ones. Rows at or above WINDOW_ROWS never
+drain and never count, and a row never written drains as +0.0. For a row written more than once the
+bit is certain only when every candidate is non-finite, so the case writer refuses a case in which
+the candidates of a row disagree.
+
+The patched writer adds two cases, listed below, and its other files are byte for byte the committed
+ones except meta word 6 of fp_special, arith, fp_directed and nan_payloads, which gains bit 6. Its
+cases go to a copy of tests/cases in the ECO's build folder. The model's unit tests run on the
+released model, because test_cases compares the writer's output with tests/cases and fails on the
+patched writer by design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Case
+     - Content
+     - Runs
+   * - nonfinite
+     - 8 windows of 32 short rows with their special entries at words 200 and up: an infinity from a
+       product and from a sum overflowing, an infinite x entry, a NaN entry, infinity times zero
+       (on the last row), the largest finite value of both signs with results flushed to zero, an
+       infinity at row 40, a row written twice with +inf and one written with +inf and the NaN, and
+       -inf on row 0. Windows 4 and 5 leave bit 6 clear.
+     - special, back to back and window by window
+   * - nonfinite_traffic
+     - 4 windows of 64 rows, with the NaN on row 20 and one row written twice in window 0 and
+       finite windows after it
+     - registers, reset_clk, reset_pclk
+
 Case files
 ----------
 
@@ -124,7 +160,7 @@ same line of NAME.alt.hex is accepted.
      - WINDOW_ROWS when all windows share it, else 0
    * - 6
      - STATUS error bits after the case (bit 2 format, bit 3 offset range, bit 4 duplicate, bit 5 x
-       format)
+       format, and from release 1.3 bit 6 nonfinite)
    * - 7
      - conflict-stall cycles (STALLS)
    * - 8

@@ -181,6 +181,12 @@ that window, and sends each value on m_res (+0.0 for a row that was never writte
 the last row. m_res_tvalid, m_res_tdata and m_res_tlast come from flops, and the data and TLAST
 flops load only when a new result moves into the output register.
 
+From release 1.3 the drain also raises the non-finite event. In every cycle in which the output
+register holds a result for m_res (m_res_tvalid 1) whose exponent field is all ones, a one-cycle event
+flop is set at the next edge. It reads only the output register, so no port path, SRAM output or
+lane path gains logic. A result held under backpressure raises the event in every cycle, which STATUS
+shows as one bit. Rows at or above WINDOW_ROWS are never drained and never raise it.
+
 Window sequencing
 -----------------
 
@@ -281,7 +287,8 @@ if the two differ. Words of the banks that a short load did not write keep their
 
 An active lane whose offset is 2,048 or more sets the offset range error and reads offset mod 2,048.
 A second write to one row of a window sets the duplicate error. The errors are reported through STATUS
-and never stop the engine.
+and never stop the engine. From release 1.3 a result sent on m_res that is an infinity or the NaN
+sets STATUS bit 6 (nonfinite) in the same way.
 
 Registers and crossings
 -----------------------
@@ -291,10 +298,10 @@ two-flop synchronizer. WINDOW_ROWS crosses as a bus that is stable whenever RUN 
 samples it only at a window start, when its synchronized RUN is 1.
 
 From clk to pclk a four-phase request and acknowledge carries events, not levels. The pclk side
-raises the request. The clk side answers with the error bits set and the conflict-stall cycles
-counted since its last answer, zeroes its own counts in the same cycle, and adds the engine's active
-level. The pclk side ORs the bits into its STATUS, adds the count into its STALLS (saturating) and
-keeps the active level. A clear of STATUS or STALLS therefore acts at once, and reads never wait on the
+raises the request. The clk side answers with the error bits set (the non-finite event among them
+from release 1.3) and the conflict-stall cycles counted since its last answer, zeroes its own counts
+in the same cycle, and adds the engine's active level. The pclk side ORs the bits into its STATUS,
+adds the count into its STALLS (saturating) and keeps the active level. A clear of STATUS or STALLS therefore acts at once, and reads never wait on the
 clk domain. Rounds run back to back, and one takes about five pclk cycles.
 
 STATUS busy is the active level of the last round, or a CTRL write whose round has not come yet: it
@@ -311,7 +318,8 @@ flop uses it, since ASAP7 scan flops have no asynchronous reset. In scan_mode th
 bypassed. A reset must stay low for the synchronizer depth plus two edges of both clocks, 40 ns, so
 that each domain also sees a reset of the other.
 
-A reset of clk alone clears the engine: phases, buffers, FIFOs, credits and the crossing's clk half.
+A reset of clk alone clears the engine: phases, buffers, FIFOs, credits and the crossing's clk half,
+which drops the events that it held.
 While the synchronized rst_n is asserted, s_mat_tready, s_x_tready and m_res_tvalid are 0: each is the
 AND of its flop with the synchronized reset, so they change only after a clk edge and no transfer is
 accepted by logic in reset. After the reset the engine stays idle until software writes RUN 0 then 1,

@@ -465,6 +465,70 @@ run on run 06's routed database, with every case and check above, gatesim passed
 the synthesized and the routed netlists, and mutants passed both bars with the default draw (28 of
 30 and 19 of 20).
 
+STATUS bit 6 (release 1.3)
+--------------------------
+
+Release 1.3 adds STATUS bit 6 (nonfinite) as an ECO, so the released bench and cases stay as they
+are and the ECO bench is the locked bench with eco/nonfinite/tb.patch applied to a copy. It reads its
+cases from the folder given by ``+define+CASES_DIR``, which the patched case writer fills (Reference
+model, section Non-finite results). EVENTS grows to 0x7E, and the bench predicts bit 6 of every
+window from the result file: a window sets it when one of its result beats, or every candidate of a
+duplicated one, has an exponent field of all ones. That prediction must agree with meta word 6. The
+lines of the locked bench whose expectation changes are listed with their reasons in
+eco/nonfinite/bench_changes.txt. The new tests sit in four of the twelve runs, since twelve is the
+most that sign-off takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - special
+     - nonfinite back to back, then window by window
+     - bit 6 set by a product and a sum overflowing, an infinite x entry, a NaN entry, infinity times
+       zero, rows written twice with non-finite values and a non-finite row 0, and clear for the
+       largest finite value, flushed results and an infinity at row 40 of a 32-row window. Every
+       case with a non-finite result (fp_special, arith, fp_directed, nan_payloads) now also expects
+       bit 6.
+   * - registers
+     - nonfinite_traffic with RUN held, then its window 0 alone with the non-finite result held on
+       m_res by m_res_tready low, and 21 clears of bit 6 at spread phases of the rounds
+     - bit 6 set while windows 1 to 3 still stream, kept by a write of 0 and by writes to bit 0 and
+       bits 31 to 7, which read 0, and clear in the access after its W1C with bit 4 kept. Set while
+       the held result has not been taken, and set again within 200 ns of every clear
+   * - reset_clk
+     - rst_n pulsed for 120 ns while the non-finite result is held and window 1 computes, with a
+       STATUS read and a W1C of bit 6 during the reset and a read right after it
+     - bit 6 kept through the reset, clear in the first access after it, still clear with the
+       engine idle, so the events held on the clk side were dropped, and set again after the
+       restarted windows
+   * - reset_pclk
+     - presetn pulsed while window 0 drains, with the non-finite result sent during the reset and a
+       STATUS read begun as presetn rises
+     - bits 31 to 7 and 5 to 1 clear in that first access, then bit 6 set by the event that the clk
+       side kept through the reset
+
+We ran the patched bench on the patched RTL in a scratch copy of the repository built with
+Verilator. It passed all twelve runs at ``+period_ns=1.111`` (2.0 s of simulation together) and at
+``+period_ns=1.0`` (2.0 s). The locked bench with tests/cases passed all twelve runs on the released
+RTL at both periods (2.1 s and 2.0 s) and also on the patched RTL. The patched bench on the released
+RTL failed special, registers, reset_clk and reset_pclk, each first on bit 6 reading 0. With
+eco/nonfinite/break_nonfinite.py applied to a copy of the patched spmv_apb.sv, so that a write no
+longer clears bit 6, it failed special, registers and reset_clk, for example::
+
+   ERROR at 22304.700 ns [nonfinite_traffic non-finite result in mid-traffic]: STATUS in the access after clearing bit 6: register 08 reads 00000051, expected 00000010 under mask 0000007e
+
+Eleven hand-made mutants of the new logic were run in the same way on those four runs. Ten failed:
+bit 6 stuck at 0, the clear taken from any STATUS write, the event taken only at
+the handshake, the event without output_valid, the exponent test on bits 30:24 only or on the NaN
+only, the payload bit taken from the duplicate event, the accumulator not emptied by an answer, and
+the accumulator or the event flop kept through a clk reset. A mutant in which a clear wins over a
+round that arrives in its cycle passed, as below. A line coverage build of the twelve runs (Verilator
+``--coverage-line``, not the sign-off measure) reached 677 of 678 RTL lines, the missing one being
+STALLS saturation. The sign-off coverage and mutant checks of the ECO were not run here.
+
 What is not covered
 -------------------
 
@@ -486,7 +550,10 @@ What is not covered
 - Buffer waits under back-pressure are checked for results only; the exact count of a buffer wait
   comes from buffer_wait, with every TREADY high.
 - Writes to STATUS or STALLS in the cycle in which an event round arrives are not aimed at, so the
-  rule that the arriving event is kept is exercised only by chance.
+  rule that the arriving event is kept is exercised only by chance. The clears of bit 6 with the
+  event arriving in every round meet rounds at some phases (5 of 21 clears read 1 right after at
+  1.111 ns, 3 with the mutant above), but the bench cannot see which clear met a round, so it checks
+  only that the bit returns within 200 ns and that some clear acts.
 - Between transfers the APB inputs hold one random idle value with PSEL low, so an access made
   without PSEL and PENABLE is seen only when that value happens to be a write to a register.
 - The clk cycle in which an event round is answered cannot be seen at the ports and is not checked.
