@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include eco/nonfinite/eco.mk
 
 # The sign-off configuration at the selected grade (GRADE in flow/flow.mk)
 SIGNOFF = signoff run signoff/mealhada_spmv.toml -D grade=$(GRADE) -D flow=$(FLOW_DIR)
@@ -51,8 +52,10 @@ layout_picture: $(FLOW_DIR)/final.odb
 
 # The whole sign-off: every stage to GDS and the hand-off views, the signoff command on the result,
 # and the project's own checks on the same build. A sign-off run renews runs/signoff.csv; a release
-# run compares its figures with that record and allows no open item.
+# run compares its figures with that record and allows no open item. A release signs off the base
+# and then its ECO (eco/nonfinite/eco.mk), each with its own checks.
 signoff: views $(GRADE_DESIGN)
 	SIGNOFF_ARGS=--record tests/signoff.sh $(FLOW_DIR)
 release: views $(GRADE_DESIGN)
 	SIGNOFF_ARGS=--release tests/signoff.sh $(FLOW_DIR)
+	$(MAKE) --no-print-directory eco_release

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The CI checks in three lanes that run side by side: the RTL checks, the same bench, coverage and
-# mutants at the 1.0 GHz grade's period, and the flow through placement with the checks on its
-# databases. Each step's output goes to build/ci/STEP.log.
+# The CI checks in four lanes that run side by side: the RTL checks, the same bench, coverage and
+# mutants at the 1.0 GHz grade's period, the same for the ECO nonfinite's patched RTL and bench, and
+# the flow through placement with the checks on its databases. Each step's output goes to
+# build/ci/STEP.log.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,6 +61,14 @@ grade_lane() {
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1000
 }
 
+# The ECO nonfinite on the default grade: its patched sources and cases, and signoff's function group
+# on the patched RTL and bench under the variant's name
+eco_lane() {
+    step eco_sources make eco_sources
+    after eco_sources signoff_function_nonfinite signoff_step -D grade=900-nonfinite -D flow=build/flow/nonfinite \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_nonfinite
+}
+
 # Flow lane: synthesis and placement, then the checks on the placed database side by side
 flow_lane() {
     step synth make synth
@@ -76,10 +85,12 @@ flow_lane() {
 
 rtl_lane &
 grade_lane &
+eco_lane &
 flow_lane &
 wait
 
 steps=(model unit_lane unit_gather unit_regs signoff_function four_state_rtl grade_design signoff_function_1000
+    eco_sources signoff_function_nonfinite
     synth four_state_synth slvt_synth
     place scan_shift signoff_early floorplan_check place_def slvt_placed)
 passed=0

@@ -11,13 +11,23 @@ grade=${GRADE:-900}
 signoff_name=$(flow/grade.sh "$grade" name) || exit 1
 suffix=$(flow/grade.sh "$grade" suffix) || exit 1
 period_ps=$(flow/grade.sh "$grade" period_ps) || exit 1
+# ECO=nonfinite signs off the grade's ECO variant (eco/nonfinite/eco.mk) from its own folders
+variant=$grade
+flow_default=build/flow$suffix
+if [ -n "${ECO:-}" ]; then
+    [ "$ECO" = nonfinite ] || { echo "signoff: no ECO named '$ECO'"; exit 1; }
+    signoff_name=$signoff_name-$ECO
+    suffix=$suffix-$ECO
+    variant=$grade-$ECO
+    flow_default=$flow_default/$ECO
+fi
 # The own checks' clocks (tests/own/views_abstract.tcl) follow the grade; make passes the same value
 if [ -n "${CLOCK_PERIOD_PS:-}" ] && [ "$CLOCK_PERIOD_PS" != "$period_ps" ]; then
     echo "signoff: CLOCK_PERIOD_PS is $CLOCK_PERIOD_PS, but grade $grade has $period_ps"
     exit 1
 fi
 export CLOCK_PERIOD_PS=$period_ps
-flow_dir=${1:-build/flow$suffix}
+flow_dir=${1:-$flow_default}
 log_dir=build/signoff_checks$suffix
 export OWN_BUILD=build/own$suffix
 rm -rf "$log_dir"
@@ -43,7 +53,7 @@ signoff_verdict() {
     local report=build/signoff/$signoff_name/report.json
     rm -f "$report"
     # shellcheck disable=SC2086
-    signoff run signoff/mealhada_spmv.toml -j 10 -D grade="$grade" -D flow="$flow_dir" ${SIGNOFF_ARGS:-}
+    signoff run signoff/mealhada_spmv.toml -j 10 -D grade="$variant" -D flow="$flow_dir" ${SIGNOFF_ARGS:-}
     local status=$?
     [ "$status" -eq 0 ] || return "$status"
     python3 - "$report" "$signoff_name" <<'PYEOF'
