@@ -380,3 +380,101 @@ finding changed the plan, and each has the run or check that answers it.
      - The input column's clock is left as it is: input setup met at 1.000 ns without it (run 13), so
        the hold and area measure was not taken in either grade.
      - Endpoint slack per interface at SS and FF at global route (run 13).
+
+Review of the functional ECO (release 1.3)
+------------------------------------------
+
+Release 1.3 adds STATUS bit 6 (nonfinite) to both grades as an ECO on each grade's released
+database. The plan was reviewed against the requirements, the locked bench and limits, release
+1.2's run records and the flow and sign-off scripts, by reading. Each finding changed the plan, and
+each has the run or check that answers it (runs/17_eco_nonfinite.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R27
+     - high
+     - The plan patched copies of tests/bench (which holds only run.sh) and tests/model, while the
+       bench is tb/tb_mealhada_spmv.sv and each case's expected STATUS is written into tests/cases by
+       model/make_cases.py. The ECO's design description would still name the locked bench and
+       cases, which compare STATUS under the mask 0x3E and read the full word only after a reset of
+       both clocks or before any window, so they pass on the patched RTL. Coverage passes too, and a
+       mutant in the new logic can survive within the bars: SIGNOFF PASS with bit 6 never tested.
+     - eco/nonfinite/tb.patch and model.patch patch copies of tb/ and model/ in the ECO's folder, the
+       patched case writer writes a copy of the cases there, and the ECO's design description
+       (eco/nonfinite/eco_design.py) names the copies, with the bench reading its cases through
+       CASES_DIR. The new tests sit in four of the twelve runs. The fault nonfinite_not_cleared
+       (eco/nonfinite/break_nonfinite.py) stops a write from clearing bit 6 in the patched RTL.
+     - The patched bench passes all twelve runs on the patched RTL at 1.111 and 1.000 ns and fails
+       four of them on the released RTL, each on bit 6 (doc/verification.rst). signoff's faults
+       check caught nonfinite_not_cleared by the bench on the 900 MHz ECO (6 of 6 faults). The
+       locked bench passes on the released RTL in CI at both periods.
+   * - R28
+     - medium
+     - Rows at or above WINDOW_ROWS are written into the result buffer but never sent. Detecting at
+       the buffer's write port sets bit 6 for such a row while every result delivered on m_res is
+       finite.
+     - The event flop in spmv_permute reads the output register and its valid flop only, so it sees
+       exactly the results that m_res presents, and no port path, SRAM output or lane path gains
+       logic. m_res_tready is not read, since it is a port: a presented result is committed by
+       AXI4-Stream, so the event may come before the beat is taken (doc/interface.rst).
+     - special runs case nonfinite with an infinity at row 40 of a 32-row window and finite
+       delivered rows: bit 6 stays 0.
+   * - R29
+     - medium
+     - The ECO stitches a new SDFHx1 (QN only) into a clk chain, so the chain grows by one and its
+       parity flips, but the chain description written by the tree stage is not rewritten: the scan
+       checks fail on scan flops on no chain, the floorplan check fails the chain order, and the
+       inherited fault entries cannot pass on a clean copy of the ECO's folder, so the faults check
+       fails.
+     - Every new flop is a scan flop on its neighbour's clock net, stitched in front of the nearest
+       scan flop of its clock. eco/nonfinite/chains.tcl writes scan_chains.txt again by following
+       each chain from its scan_in port through buffers and inverters to its scan_out port (seen to
+       write run 12's file byte for byte from run 12's database, and to fail on a joint with two SI
+       pins). The ECO's folder holds final.odb, final.def, scan_chains.txt, floorplan.odb and the
+       views, as the base's does.
+     - Scan shift through every chain, the floorplan check with the chain order, and signoff's faults
+       check with the base's five entries, on each ECO'd database.
+   * - R30
+     - medium
+     - drc judges 56 of the die's 280 windows. The ECO's cells and rerouted wires fall in a few
+       windows, and the draw most likely misses the refilled and rerouted area, where deck-only
+       rules (filler implant abutment) can break while the routing check passes.
+     - eco/nonfinite/drc_draws.sh adds draws (--seed, own --out each) and
+       eco/nonfinite/eco_windows.py lists the windows that hold an added cell or a rerouted net's
+       wire (both DEFs compared) and fails while one of them is unjudged.
+     - eco_windows.py on each ECO'd build with its draws (runs/17_eco_nonfinite.rst).
+   * - R31
+     - medium
+     - In release 1.3 the first grade routes its ECO after its base sign-off, at about the time the
+       second grade's base is in detailed route, and the ECO's detailed route works on the whole
+       block with a peak never measured, so two routes can exceed the 47 GB machine.
+     - The two grades' release runs go one after the other, and the ECO route's time and memory are
+       measured in its first run.
+     - The ECO script's session, detailed route included, took 714 s at 26.9 GB peak on the 900 MHz
+       grade and 778 s at 27.2 GB on the 1.0 GHz grade (run 16). In the same run a routing repair of
+       the flow's ECO stage on one grade overlapped the ECO route of the other and was stopped before
+       both reached their peak.
+   * - R32
+     - low
+     - The plan bounded the ECO's worst setup slack by "+2.1 ps", while the base records
+       setup_slack_ns 0.002083. A goal of 0.0021 fails on an untouched worst path, and the routing
+       ECO repairs only negative slack, so it cannot win back a loss between 0 and 2.083 ps.
+     - The goals use the recorded figures (0.072727 and 0.002083 ns). The ECO's route moved base
+       paths too (clock trunks near the new cells were rerouted, and the worst path lost 0.4 ps), so
+       eco/nonfinite/setup_swap.tcl takes every endpoint under the record plus 1 ps and swaps the
+       slowest stage of its worst path to the SLVT twin of its cell, in place, until none is left.
+     - The ECO variants' goals against runs/signoff.csv (run 16).
+   * - R33
+     - medium
+     - The plan listed the signal layers M1 to M7 as the [frozen] table's layers, but the listed
+       layers are those that must not change, so every rerouted net fails the check.
+     - The [frozen] layers are the power layers M8 and M9, which the ECO must not touch; the grid
+       below and the free M7 tracks are held by the grid, IR and floorplan checks.
+     - signoff frozen on each ECO'd database.

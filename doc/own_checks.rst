@@ -300,3 +300,43 @@ east in a copy of the LEF; by hand the script then printed
 ``LEF_COMPARE FAIL: pin clk shapes: {'M5': [[55.92, 0.0, 55.944, 0.084]]} against {'M5': [[55.968,
 0.0, 55.992, 0.084]]}`` and exited 1. The signoff command's faults check applies the same fault on
 each sign-off run.
+
+ECO nonfinite (release 1.3)
+---------------------------
+
+Release 1.3 is an ECO on each grade's routed base (eco/nonfinite), and its scripts that report or
+judge something follow the same rules as the checks above. Every own check above also runs on each
+ECO'd build, from the ECO's folder (``ECO=nonfinite tests/signoff.sh``), against release 1.1's
+abstract like the bases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Script
+     - What it does
+     - Seen to fail on
+   * - eco/nonfinite/chains.tcl
+     - writes scan_chains.txt from a stitched database, following each chain from its scan_in port
+       through buffers and inverters to its scan_out port, with length and parity
+     - a joint with two SI pins (a second flop's SI tied to one QN): ``FLOW-ERROR: scan chain 0: 2
+       scan pins or ports after 231 flops``. On run 12's database it wrote run 12's file byte for
+       byte.
+   * - eco/nonfinite/eco_windows.py
+     - the drc windows that hold an added cell or a changed wire of a rerouted net (base and ECO
+       DEFs compared), and whether the listed draws judged each of them; exits 1 while one is
+       unjudged
+     - two equal DEFs (``ECO_WINDOWS FAIL: the two DEFs have no added component and no rerouted
+       net``), and the 900 MHz ECO with the sign-off run's draw alone (70 of 100 windows unjudged)
+   * - eco/nonfinite/eco_paths.py, eco/nonfinite/measure.sh
+     - every endpoint's worst path on base and ECO at SS and FF (tests/own/measure_endpoints.tcl),
+       the ECO's own paths, the new flops' clock arrival against the flop whose clock net each
+       joined, and the hold buffers of both builds; they measure and judge nothing else
+     - an output folder without the endpoint files (``ECO_PATHS FAIL: cannot read``)
+   * - eco/nonfinite/eco_design.py
+     - the ECO's design description, naming the patched copies
+     - a folder without the copies (``eco_design: ... is missing``)
+   * - eco/nonfinite/setup_swap.tcl
+     - swaps cells on the worst paths under the base's recorded setup slack plus 1 ps to their SLVT
+       twins in place, and fails if a path has no cell left to swap or 200 swaps do not suffice
+     - not seen to fail: on both grades it found a cell on every path (run 16)
