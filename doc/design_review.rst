@@ -385,7 +385,7 @@ Review of the functional ECO (release 1.3)
 ------------------------------------------
 
 Release 1.3 adds STATUS bit 6 (nonfinite) to both grades as an ECO on each grade's released
-database. The plan was reviewed against the requirements, the locked bench and limits, release
+database. The plan was read against the requirements, the locked bench and limits, release
 1.2's run records and the flow and sign-off scripts, by reading. Each finding changed the plan, and
 each has the run or check that answers it (runs/17_eco_nonfinite.rst).
 
@@ -458,7 +458,8 @@ each has the run or check that answers it (runs/17_eco_nonfinite.rst).
      - The two grades' release runs go one after the other, and the ECO route's time and memory are
        measured in its first run.
      - The ECO script's session, detailed route included, took 714 s at 26.9 GB peak on the 900 MHz
-       grade and 778 s at 27.2 GB on the 1.0 GHz grade (run 16). In the same run a routing repair of
+       grade on an otherwise idle machine, and 1,025 s at 27.2 GB on the 1.0 GHz grade beside the
+       900 MHz grade's sign-off (run 16). In the same run a routing repair of
        the flow's ECO stage on one grade overlapped the ECO route of the other and was stopped before
        both reached their peak.
    * - R32

@@ -510,8 +510,8 @@ most that sign-off takes.
      - bits 31 to 7 and 5 to 1 clear in that first access, then bit 6 set by the event that the clk
        side kept through the reset
 
-We ran the patched bench on the patched RTL in a scratch copy of the repository built with
-Verilator. It passed all twelve runs at ``+period_ns=1.111`` (2.0 s of simulation together) and at
+The patched bench ran on the patched RTL in a scratch copy of the repository built with
+Verilator, and passed all twelve runs at ``+period_ns=1.111`` (2.0 s of simulation together) and at
 ``+period_ns=1.0`` (2.0 s). The locked bench with tests/cases passed all twelve runs on the released
 RTL at both periods (2.1 s and 2.0 s) and also on the patched RTL. The patched bench on the released
 RTL failed special, registers, reset_clk and reset_pclk, each first on bit 6 reading 0. With
@@ -527,7 +527,9 @@ only, the payload bit taken from the duplicate event, the accumulator not emptie
 the accumulator or the event flop kept through a clk reset. A mutant in which a clear wins over a
 round that arrives in its cycle passed, as below. A line coverage build of the twelve runs (Verilator
 ``--coverage-line``, not the sign-off measure) reached 677 of 678 RTL lines, the missing one being
-STALLS saturation. The sign-off coverage and mutant checks of the ECO were not run here.
+STALLS saturation. signoff's coverage and mutant checks ran on the patched RTL and bench in the
+ECO variants' sign-off runs (run 16, runs/17_eco_nonfinite.rst): 99.7% of lines and 99.3% of
+branches, and 28 of 30 and 19 of 20 mutants caught, the survivors being the base's three.
 
 What is not covered
 -------------------

@@ -181,4 +181,18 @@ drc windows
 The ECO touched 100 of the die's 280 windows at 900 MHz by eco/nonfinite/eco_windows.py's count
 (added cells and the wires and vias that only one of the two DEFs has), most of them on the rerouted
 clock trunks and lane clock nets. The sign-off run's draw judged 30 of them. With draws 1 to 12
-(eco/nonfinite/drc_draws.sh 900 1 12, each 0 judged markers) 96 were judged.
+(eco/nonfinite/drc_draws.sh 900 1 12, each 0 judged markers) 96 were judged, and with draws 13 to
+20 (each 0 judged markers) 99: only window (17,1), in the south-east corner, was judged by no draw,
+so eco_windows.py failed on it, as it must. Draws 21 to 23 at 900 MHz and the 1.0 GHz grade's draws
+(seeds 1 to 12) were queued on the same builds when the machine that held them was replaced; their
+outputs and the builds went with it, so no figure of theirs is given here. R30 stays open for this
+run: the draws are repeated on the release runs' ECO'd builds, which must match this run's record
+(the run records of release 1.3).
+
+Machine
+-------
+
+The builds of this run (the release 1.2 folders under /var/cache) were lost when the machine was
+replaced after the run. Its record rows in runs/signoff.csv, the ECO's scripts and the figures above
+are what remains; the release runs of release 1.3 rebuild both bases and both ECOs from a clean
+checkout.

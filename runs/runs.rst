@@ -180,3 +180,16 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows)
      - 8,905 cells (4,604 hold buffers)
      - 16_release_1.2.rst
+   * - 16
+     - 49267d7 to 9fe905e's files, on the release 1.2 builds of runs 14 and 15 (ECO nonfinite, make
+       eco_views and eco_signoff for each grade, 14 threads)
+     - SIGNOFF PASS mealhada_spmv-nonfinite and mealhada_spmv-1000-nonfinite with --record (rows in
+       runs/signoff.csv), own checks pass; 19 cells added, 106 and 102 nets rerouted; drc draws left
+       window (17,1) unjudged at 900 MHz, and the builds were lost with the machine
+     - +78.2 at 900 MHz, +3.8 at 1.0 GHz (sign-off)
+     - 0
+     - +10.2 and +9.5 (sign-off, worst corner)
+     - 0
+     - router 0, drc 0 (56 windows and 20 more draws at 900 MHz)
+     - 19 cells more than the base; hold buffers as the base (4,604 and 4,753)
+     - 17_eco_nonfinite.rst

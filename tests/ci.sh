@@ -61,10 +61,12 @@ grade_lane() {
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1000
 }
 
-# The ECO nonfinite on the default grade: its patched sources and cases, and signoff's function group
-# on the patched RTL and bench under the variant's name
+# The ECO nonfinite on the default grade: its patched sources and cases, the four-state run on the
+# patched RTL, and signoff's function group on the patched RTL and bench under the variant's name
 eco_lane() {
     step eco_sources make eco_sources
+    after eco_sources four_state_rtl_nonfinite env DESIGN_JSON=build/flow/nonfinite/design.json \
+        OWN_BUILD=build/own-nonfinite tests/own/four_state.sh rtl
     after eco_sources signoff_function_nonfinite signoff_step -D grade=900-nonfinite -D flow=build/flow/nonfinite \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_nonfinite
 }
@@ -90,7 +92,7 @@ flow_lane &
 wait
 
 steps=(model unit_lane unit_gather unit_regs signoff_function four_state_rtl grade_design signoff_function_1000
-    eco_sources signoff_function_nonfinite
+    eco_sources four_state_rtl_nonfinite signoff_function_nonfinite
     synth four_state_synth slvt_synth
     place scan_shift signoff_early floorplan_check place_def slvt_placed)
 passed=0

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Four-state Icarus simulation of mealhada_spmv from an all-X start: no control output unknown after reset
 # Usage: tests/own/four_state.sh [NETLIST | rtl]   (default build/flow/synth.v)
+# With rtl, the RTL files are those of the design description DESIGN_JSON (default design.json), so
+# that the ECO's patched copies run with DESIGN_JSON=build/flow/nonfinite/design.json.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -26,8 +28,9 @@ done
 
 # Design sources
 if [ "$target" = rtl ]; then
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-    [ ${#design[@]} -gt 0 ] || fail "design.json lists no RTL files"
+    design_json=${DESIGN_JSON:-design.json}
+    mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+    [ ${#design[@]} -gt 0 ] || fail "$design_json lists no RTL files"
     name=rtl
     # Icarus cannot evaluate the RTL's concurrent assertions, so they are left out of this run.
     options=(-gsupported-assertions)
