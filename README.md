@@ -136,6 +136,40 @@ Open, and not met by release 1.2 (the first six items hold for both grades):
 
 runs/runs.rst has the table of runs and a record of each.
 
+## Release 1.3 (not made yet)
+
+Release 1.3 adds STATUS bit 6, `nonfinite` (W1C, set when a result sent on m_res has an exponent
+field of all ones), to both grades as a functional ECO on each grade's released database; the base
+of each grade stays as released (doc/spec.rst, doc/interface.rst, doc/design_review.rst R27 to R33).
+eco/nonfinite holds the RTL, bench and model changes as patches applied to copies in the ECO's
+folder (build/flow/nonfinite, build/flow-1000/nonfinite), the ECO script (19 hand-mapped cells, no
+base cell moved or removed, the four new flops stitched into the scan chains), an in-place SLVT swap
+back to the base's recorded setup slack, and its make file. `make release` now signs off the base
+and then its ECO, as mealhada_spmv[-1000]-nonfinite.
+
+Run 16 (runs/17_eco_nonfinite.rst) made the ECO on the release 1.2 builds and gave SIGNOFF PASS with
+--record for both variants, whose rows are in runs/signoff.csv:
+
+| Figure | 900 MHz base | 900 MHz ECO | 1.0 GHz base | 1.0 GHz ECO |
+| --- | --- | --- | --- | --- |
+| Setup, func, SS | +72.727 ps | +78.163 ps | +2.083 ps | +3.768 ps |
+| Hold, worst corner | +9.892 ps | +10.182 ps | +9.460 ps | +9.528 ps |
+| Cells added, removed, moved; nets rerouted | | 19, 0, 0; 106 | | 19, 0, 0; 102 |
+| Cell area | 8,905.3 um2 | 8,908.06 um2 | 8,938.06 um2 | 8,940.82 um2 |
+| Power on the workload at TT | 64.7202 mW | 64.7248 mW | 70.1593 mW | 70.1645 mW |
+
+Open for release 1.3:
+
+- The release runs from one commit (`make release GRADE=1000`, then `make release`) have not both
+  run to the end. The first, of commit 9fe905e, rebuilt the 1.0 GHz base to its views (its layout
+  picture is byte for byte runs/layout_1000.png) and was in its sign-off when the session that ran
+  it ended, so it has no verdict.
+- drc windows (R30): at 900 MHz, window (17,1) was judged by no draw of run 16 (sign-off draw and
+  seeds 1 to 20); the 1.0 GHz draws were lost with run 16's builds. The draws are to be repeated on
+  the release builds.
+- The hand-off views, doc/integration.rst's tables and the layout pictures marking the ECO's cells
+  come from the release builds, and are not made yet.
+
 ## Release 1.2
 
 Release 1.2 is made. It adds the 1.0 GHz grade and keeps the 900 MHz grade as released. Runs 14 and
@@ -256,6 +290,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the 
 | `make layout_picture` | runs/layout.png from the final DEF (flow/layout_picture.py) |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), the final netlist and the netlist without scan, SPEF and SDC under build/flow/views |
 | `make ... GRADE=1000` | any target above at the 1.0 GHz grade: clk at 1.000 ns, build folder build/flow-1000, sign-off name mealhada_spmv-1000 (report build/signoff/mealhada_spmv-1000, own checks build/signoff_checks-1000), pictures runs/placement_1000.png and runs/layout_1000.png; without GRADE every target is the 900 MHz grade's |
+| `make eco_sources`, `make eco_function`, `make eco_views`, `make eco_signoff` | the ECO nonfinite (release 1.3) at the selected grade: patched copies and cases, signoff's function group on them, the ECO on the routed base to the views, and the variant's sign-off with the own checks |
 | `make cases` | regenerates tests/cases from the reference model |
 | `python3 flow/drc_windows.py OUT...` | estimates which windows of the die the drc draws of signoff runs (their --out folders) reached; it judges nothing |
 | `openroad -exit tests/own/hold_buffers.tcl` | counts and classes the hold buffers of a database (HOLD_BUFFERS_DB) |
