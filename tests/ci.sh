@@ -61,10 +61,12 @@ grade_lane() {
         --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_1000
 }
 
-# The ECO nonfinite on the default grade: its patched sources and cases, the four-state run on the
-# patched RTL, and signoff's function group on the patched RTL and bench under the variant's name
+# The ECO nonfinite on the default grade: the four-state run on the patched RTL, and signoff's
+# function group on the patched RTL and bench under the variant's name. Its patched sources and
+# cases (make eco_sources) are made before the lanes start: that make rewrites the RTL's hash files in
+# build/flow/hash, as every make of the flow lane does, and two make processes on one folder race on
+# them (a CI run failed so: synth's mv found no .sha.new, the other make had moved it).
 eco_lane() {
-    step eco_sources make eco_sources
     after eco_sources four_state_rtl_nonfinite env DESIGN_JSON=build/flow/nonfinite/design.json \
         OWN_BUILD=build/own-nonfinite tests/own/four_state.sh rtl
     after eco_sources signoff_function_nonfinite signoff_step -D grade=900-nonfinite -D flow=build/flow/nonfinite \
@@ -85,6 +87,7 @@ flow_lane() {
     wait
 }
 
+step eco_sources make eco_sources
 rtl_lane &
 grade_lane &
 eco_lane &
