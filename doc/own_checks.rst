@@ -327,7 +327,12 @@ abstract like the bases.
        DEFs compared), and whether the listed draws judged each of them; exits 1 while one is
        unjudged
      - two equal DEFs (``ECO_WINDOWS FAIL: the two DEFs have no added component and no rerouted
-       net``), and the 900 MHz ECO with the sign-off run's draw alone (70 of 100 windows unjudged)
+       net``), and the 900 MHz ECO with the sign-off run's draw alone (70 of 100 windows unjudged);
+       since release 1.3's release runs it places each drawn window on drc's own grid (the die's
+       width over 20 by its height over 14, read from the draws' clips and markers) and fails on a
+       report whose markers do not fit one window with 2 um around it, or have none (both seen on
+       copies of a 1.0 GHz sign-off report with one marker moved 100 um, and with the report
+       emptied)
    * - eco/nonfinite/eco_paths.py, eco/nonfinite/measure.sh
      - every endpoint's worst path on base and ECO at SS and FF (tests/own/measure_endpoints.tcl),
        the ECO's own paths, the new flops' clock arrival against the flop whose clock net each
@@ -336,6 +341,15 @@ abstract like the bases.
    * - eco/nonfinite/eco_design.py
      - the ECO's design description, naming the patched copies
      - a folder without the copies (``eco_design: ... is missing``)
+   * - eco/nonfinite/handoff_tables.py
+     - prints the integration notes' base-against-ECO tables (interface slacks, scan_en, sign-off
+       figures) from the two builds' report.json and views read-back logs; it judges nothing
+     - a build without its final database (``HANDOFF_TABLES FAIL: build/flow-1000 has no
+       final.odb``)
+   * - tests/own/four_state.sh with DESIGN_JSON
+     - the four-state run above on the RTL files that a design description names, so on the ECO's
+       patched copies with DESIGN_JSON=build/flow[-1000]/nonfinite/design.json (CI's ECO lane runs it)
+     - a missing description (``FOUR_STATE FAIL: /nonexist lists no RTL files``)
    * - eco/nonfinite/setup_swap.tcl
      - swaps cells on the worst paths under the base's recorded setup slack plus 1 ps to their SLVT
        twins in place, and fails if a path has no cell left to swap or 200 swaps do not suffice

@@ -3,20 +3,35 @@
 
 Usage: python3 eco/nonfinite/eco_windows.py BASE_DEF ECO_DEF SIGNOFF_OUT [SIGNOFF_OUT ...]
 
-A window is the 10 um cell of the die that flow/drc_windows.py uses for its estimate. The ECO
-touches the cells of every component that the base lacks (logic and fill) and, for each net whose
-routing differs between the two DEFs, of every point and segment of the wires and vias that only
-one of the two DEFs has. Each SIGNOFF_OUT is the --out
-folder of a run with drc. Prints the touched windows, those that no draw judged, and a map (north
-at the top: # judged, o touched and judged, X touched and not judged); exits 1 if any touched window
-is not judged.
+A window is one of the 20 x 14 windows into which drc divides the die: the die's width over 20 by
+its height over 14 (9.590 x 9.797 um on this die). That grid was read from the draws themselves:
+each drawn window leaves its clip, drc/windowN.gds (the shapes that reach into the window, kept
+whole), and its report, drc/windowN.lyrdb, whose markers (every window of this block holds some of
+the rules that stock blocks break) lie in bands of that pitch, starting at the die's origin, at most
+about 1.2 um beyond them. A draw's window is placed on the grid by the centre of its markers' extent,
+and the script fails if that extent does not lie inside the window grown by HALO on each side, or if
+a report has no marker. flow/drc_windows.py, which counts the windows of the base's draws, assumes
+10 um windows instead; its counts are estimates with that error.
+
+The ECO touches the window of the origin of every component that the base lacks (logic and fill)
+and, for each net whose routing differs between the two DEFs, the windows of every point and segment
+of the wires and vias that only one of the two DEFs has. Each SIGNOFF_OUT is the --out folder of a
+run with drc. Prints the touched windows, those that no draw judged, and a map (north at the top:
+# judged, o touched and judged, X touched and not judged); exits 1 if any touched window is not
+judged.
 """
+import glob
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'flow'))
-from drc_windows import COLUMNS, ROWS, WINDOW, windows  # noqa: E402
+from drc_windows import COLUMNS, DIE_HEIGHT, DIE_WIDTH, ROWS  # noqa: E402
+
+PITCH_X = DIE_WIDTH / COLUMNS
+PITCH_Y = DIE_HEIGHT / ROWS
+HALO = 2.0
+MARKER = re.compile(r'\(([\d.]+),([\d.]+);')
 
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)')
 
@@ -54,7 +69,28 @@ def read_def(path):
 
 
 def window_of(x, y):
-    return (min(max(int(x // WINDOW), 0), COLUMNS - 1), min(max(int(y // WINDOW), 0), ROWS - 1))
+    return (min(max(int(x // PITCH_X), 0), COLUMNS - 1), min(max(int(y // PITCH_Y), 0), ROWS - 1))
+
+
+def windows(folder):
+    """The windows that one drc run judged, each placed by its markers' extent."""
+    reports = glob.glob(folder + '/drc/window*.lyrdb')
+    if not reports:
+        fail(f'no drc/window*.lyrdb under {folder}')
+    cells = set()
+    for report in reports:
+        points = MARKER.findall(open(report).read())
+        if not points:
+            fail(f'{report} has no marker, so its window cannot be placed')
+        xs = sorted(float(p[0]) for p in points)
+        ys = sorted(float(p[1]) for p in points)
+        cell = window_of((xs[0] + xs[-1]) / 2, (ys[0] + ys[-1]) / 2)
+        if (xs[0] < cell[0] * PITCH_X - HALO or xs[-1] > (cell[0] + 1) * PITCH_X + HALO
+                or ys[0] < cell[1] * PITCH_Y - HALO or ys[-1] > (cell[1] + 1) * PITCH_Y + HALO):
+            fail(f'{report}: markers from ({xs[0]}, {ys[0]}) to ({xs[-1]}, {ys[-1]}) do not fit one window '
+                 f'of {PITCH_X:.3f} x {PITCH_Y:.3f} um with {HALO} um around it')
+        cells.add(cell)
+    return len(reports), cells
 
 
 def wire_elements(wiring):
@@ -73,7 +109,7 @@ def wire_windows(elements, scale):
             if previous is None:
                 touched.add(window_of(x, y))
             else:
-                steps = int(max(abs(x - previous[0]), abs(y - previous[1])) // WINDOW) + 1
+                steps = int(max(abs(x - previous[0]), abs(y - previous[1])) // min(PITCH_X, PITCH_Y)) + 1
                 for step in range(steps + 1):
                     fraction = step / steps
                     touched.add(window_of(previous[0] + (x - previous[0]) * fraction,
@@ -115,7 +151,7 @@ def main():
     for cell in sorted(touched):
         state = 'judged' if cell in judged else 'NOT JUDGED'
         names = sorted(touched[cell])
-        print(f'  window {cell[0]:2d},{cell[1]:2d} ({cell[0] * WINDOW:5.0f} {cell[1] * WINDOW:5.0f} um) {state:10s} '
+        print(f'  window {cell[0]:2d},{cell[1]:2d} ({cell[0] * PITCH_X:5.1f} {cell[1] * PITCH_Y:5.1f} um) {state:10s} '
               f'{len(names)} items: {" ".join(names[:6])}{" ..." if len(names) > 6 else ""}')
     for row in range(ROWS - 1, -1, -1):
         line = ''
