@@ -449,7 +449,14 @@ each has the run or check that answers it (runs/17_eco_nonfinite.rst).
      - eco/nonfinite/drc_draws.sh adds draws (--seed, own --out each) and
        eco/nonfinite/eco_windows.py lists the windows that hold an added cell or a rerouted net's
        wire (both DEFs compared) and fails while one of them is unjudged.
-     - eco_windows.py on each ECO'd build with its draws (runs/17_eco_nonfinite.rst).
+     - eco_windows.py on each ECO'd build with its draws (runs/17_eco_nonfinite.rst). On the release
+       builds (runs 18 and 19, runs/18_release_1.3.rst), after eco_windows.py was corrected to
+       drc's own window grid (the die's width over 20 by its height over 14, read from the draws'
+       clips and markers; the first version used flow/drc_windows.py's 10 um grid): not met. 1.0 GHz:
+       the sign-off draw and seeds 1 to 33, 0 judged markers in each, 89 of 91 touched windows
+       judged, (14,9) and (18,1) not. 900 MHz: the sign-off draw and seeds 1 to 18, 0 judged
+       markers, 100 of 102 judged, (2,1) and (18,1) not. Window (18,1), decap cells and the new
+       wire only, was drawn by none of the 53 draws.
    * - R31
      - medium
      - In release 1.3 the first grade routes its ECO after its base sign-off, at about the time the
@@ -461,7 +468,11 @@ each has the run or check that answers it (runs/17_eco_nonfinite.rst).
        grade on an otherwise idle machine, and 1,025 s at 27.2 GB on the 1.0 GHz grade beside the
        900 MHz grade's sign-off (run 16). In the same run a routing repair of
        the flow's ECO stage on one grade overlapped the ECO route of the other and was stopped before
-       both reached their peak.
+       both reached their peak. In release 1.3's release runs the 900 MHz grade's run began when the 1.0 GHz grade's ECO
+       route had ended, so no two detailed routes ran at once: the ECO route took 825 s at 26.9 GB
+       (1.0 GHz, run 18, on an otherwise idle machine) and 1,291 s at 27.7 GB (900 MHz, run 19,
+       beside four drc draws), and the machine's memory in use stayed under 40 GB (a sample every 30
+       s).
    * - R32
      - low
      - The plan bounded the ECO's worst setup slack by "+2.1 ps", while the base records

@@ -878,6 +878,269 @@ read-back, run 14; positive where the abstract is optimistic):
 
 Every figure is optimistic, by 6.1 to 167.4 ps; the largest is again the earliest arrival at s_x_tready at SS. Top-level sign-off of the grade must use its netlist with its SPEF.
 
+Release 1.3: the ECO nonfinite
+------------------------------
+
+Release 1.3 adds STATUS bit 6, nonfinite, to both grades as a functional ECO on each grade's
+released block (the interface description gives the bit, the specification its behaviour). The
+ECO'd blocks are mealhada_spmv-nonfinite and mealhada_spmv-1000-nonfinite; ``make eco_views``
+builds their views into build/flow/nonfinite/views and build/flow-1000/nonfinite/views, with the
+same file names as the bases' views. Their figures below come from the release runs of release 1.3
+(runs/18_release_1.3.rst): run 18 for the 1.0 GHz grade and run 19 for the 900 MHz grade, each
+``make release`` of commit 9fe905e from an empty build folder, with the sources named as above (the
+``signoff run --release`` of the ECO'd build, or tests/own/views_readback.sh on its views).
+
+What stays: outline, pins and their shapes, layers, supply pins, the free M7 tracks, every port,
+the modes, the port budgets and every figure of the base that this section does not list. Sign-off's
+frozen check found no change of ports, placement, pins, pin order, outline, M8 or M9 against each
+grade's base, and tests/own/lef_compare.py found each ECO'd LEF equal to release 1.1's abstract, so
+an ECO'd block drops into the base's place unchanged. The ECO adds 19 cells and moves or removes no
+cell of the base but fillers.
+
+What changes for the top level:
+
+- STATUS bit 6 reads the nonfinite bit (W1C); software that wrote 0 to bits 1 to 6 of STATUS is
+  unaffected, and software that writes 1 to bit 6 of STATUS now clears it.
+- Four more scan flops. In both grades chain 0 grows from 1,411 to 1,413 flops (parity 1, as
+  before), chain 4 from 1,411 to 1,412 (parity 0, was 1) and chain 7, the pclk chain, from 58 to 59
+  (parity 1, was 0); the other chains are unchanged. scan_chains.txt in the ECO's folder gives each
+  chain's order; test patterns must be generated again from the ECO'd netlist.
+- The hand-off SDC of each mode names as its -reference_pin the clock pin of the register nearest
+  the tree's mean arrival. With four more flops and clock nets near the new cells rerouted (run 16
+  counted about 40), that register changed (at 900 MHz from u_gather.iss_same_bank[3][7] to
+  g_lane[7].u_lane.u_fadd.add1_small_trailing[2], at 1.0 GHz from g_lane[7].u_lane.u_fmul.product[0]
+  to u_gather.iss_value[115]), so each interface's slack moves by a few picoseconds against the base's
+  views, in either direction, although the paths are the base's. Use the ECO'd block's SDC views
+  with its netlist and SPEF.
+- The APB inputs' hold slack falls (at 900 MHz from +55.5 to +42.3 ps at SS and from +21.1 to
+  +16.0 ps at FF; at 1.0 GHz from +55.1 to +38.2 ps and from +20.3 to +13.6 ps). The read-back
+  gives the worst slack of an interface, not its path; the ECO's new APB input path is
+  s_apb_pwdata[6] into the new status flop, which run 16 found the thinnest hold before the ECO
+  delayed it with one BUFx2 (runs/17_eco_nonfinite.rst), and it is the likely one here (not
+  traced in these runs).
+
+Port slack in mode func, the worst path of each interface, timed by OpenSTA with the ECO'd grade's
+func.sdc view on its final netlist and SPEF (views read-back), the base's figure in brackets from
+the same read-back on the base of the same release run. Printed by
+``python3 eco/nonfinite/handoff_tables.py GRADE BASE_FLOW ECO_FLOW`` in each release run's folder
+and pasted in.
+
+The 900 MHz grade (run 19):
+
+Port slack in mode func, ECO (base), ps, grade 900:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - s_mat inputs
+     - +87.6 (+89.8)
+     - +274.9 (+272.8)
+     - +69.5 (+72.0)
+     - +9.6 (+13.6)
+   * - s_mat_tready
+     - +179.2 (+176.8)
+     - +313.9 (+315.8)
+     - +183.6 (+181.2)
+     - +96.2 (+92.3)
+   * - s_x inputs
+     - +125.6 (+127.8)
+     - +328.4 (+326.3)
+     - +78.7 (+81.2)
+     - +16.4 (+20.3)
+   * - s_x_tready
+     - +131.7 (+129.3)
+     - +329.7 (+331.5)
+     - +187.1 (+184.7)
+     - +97.2 (+93.3)
+   * - m_res outputs
+     - +290.9 (+288.8)
+     - +447.5 (+449.6)
+     - +96.9 (+93.3)
+     - +50.4 (+46.6)
+   * - m_res_tready
+     - +154.3 (+157.1)
+     - +387.1 (+385.4)
+     - +67.4 (+69.5)
+     - +24.7 (+28.3)
+   * - APB inputs
+     - +1549.4 (+1548.1)
+     - +1729.7 (+1728.4)
+     - +42.3 (+55.5)
+     - +16.0 (+21.1)
+   * - APB outputs
+     - +1549.4 (+1548.1)
+     - +1729.7 (+1728.4)
+     - +74.1 (+74.1)
+     - +34.4 (+34.4)
+   * - scan_in
+     - +567.4 (+570.0)
+     - +820.1 (+818.3)
+     - +42.3 (+44.9)
+     - +16.9 (+20.2)
+   * - scan_out
+     - +799.0 (+799.0)
+     - +944.8 (+944.8)
+     - +119.9 (+120.0)
+     - +55.1 (+55.1)
+   * - rst_n, presetn
+     - +945.4 (+946.0)
+     - +1028.4 (+1028.7)
+     - none (none)
+     - none (none)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - scan_en, mode shift
+     - +3362.8 (+3377.6)
+     - +4224.7 (+4235.3)
+     - +97.0 (+98.8)
+     - +26.9 (+30.8)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, grade 900
+     - ECO
+     - Base
+   * - Setup slack, func, SS (ps)
+     - 78.163
+     - 72.727
+   * - Hold slack, worst corner (ps)
+     - 10.182
+     - 9.892
+   * - Power on the workload at TT (mW)
+     - 64.7248
+     - 64.7202
+   * - Cell area (um2)
+     - 8908.06
+     - 8905.30
+   * - Wire length (um)
+     - 356605
+     - 356397
+
+At 900 MHz the clk port skew is 37.3 ps (func, SS; base 37.1 ps, limit 55.6 ps), the mean arrival
+266.6 ps against 266.3 ps, the worst clock slew 55.0 ps at TT in both, and the IR drop 0.97% on VDD
+and 1.11% on VSS in both (signoff clocks and ir, run 19).
+
+The 1.0 GHz grade (run 18):
+
+Port slack in mode func, ECO (base), ps, grade 1000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - s_mat inputs
+     - +22.1 (+19.5)
+     - +177.9 (+183.3)
+     - +63.4 (+60.7)
+     - +20.5 (+13.5)
+   * - s_mat_tready
+     - +100.4 (+103.0)
+     - +213.6 (+208.2)
+     - +162.7 (+165.3)
+     - +82.9 (+89.9)
+   * - s_x inputs
+     - +27.1 (+24.6)
+     - +229.7 (+235.1)
+     - +75.0 (+72.4)
+     - +26.5 (+19.5)
+   * - s_x_tready
+     - +94.6 (+97.2)
+     - +264.4 (+258.9)
+     - +182.5 (+185.2)
+     - +90.0 (+97.0)
+   * - m_res outputs
+     - +133.7 (+136.5)
+     - +300.9 (+295.6)
+     - +95.0 (+96.8)
+     - +46.0 (+52.3)
+   * - m_res_tready
+     - +44.9 (+42.4)
+     - +268.6 (+274.0)
+     - +74.0 (+71.4)
+     - +33.9 (+26.9)
+   * - APB inputs
+     - +1577.3 (+1577.8)
+     - +1763.4 (+1763.7)
+     - +38.2 (+55.1)
+     - +13.6 (+20.3)
+   * - APB outputs
+     - +1577.3 (+1577.8)
+     - +1763.4 (+1763.7)
+     - +72.5 (+72.5)
+     - +33.8 (+33.8)
+   * - scan_in
+     - +488.2 (+485.7)
+     - +716.3 (+721.8)
+     - +25.2 (+21.5)
+     - +27.3 (+19.6)
+   * - scan_out
+     - +681.3 (+681.3)
+     - +829.8 (+829.8)
+     - +117.1 (+115.1)
+     - +53.8 (+53.0)
+   * - rst_n, presetn
+     - +838.2 (+838.3)
+     - +918.9 (+918.9)
+     - none (none)
+     - none (none)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - scan_en, mode shift
+     - +3843.3 (+3840.6)
+     - +4471.2 (+4476.6)
+     - +77.3 (+74.5)
+     - +39.1 (+32.1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure, grade 1000
+     - ECO
+     - Base
+   * - Setup slack, func, SS (ps)
+     - 3.768
+     - 2.083
+   * - Hold slack, worst corner (ps)
+     - 9.528
+     - 9.460
+   * - Power on the workload at TT (mW)
+     - 70.1645
+     - 70.1593
+   * - Cell area (um2)
+     - 8940.82
+     - 8938.06
+   * - Wire length (um)
+     - 358265
+     - 358016
+
+At 1.0 GHz the clk port skew is 36.3 ps in both (func, SS; limit 50.0 ps), the mean arrival 266.7 ps
+against 266.5 ps, the worst clock slew 24.0 ps at TT, and the IR drop 0.85% on VDD and 1.01% on VSS
+in both (signoff clocks and ir, run 18).
+
 What sign-off left out
 ----------------------
 
@@ -886,6 +1149,10 @@ What sign-off left out
   96, mostly in the bank row along the north edge and along the east and south edges, were not
   judged (runs/14_release_run.rst). The markers in the 14 to 16 rules that stock blocks break are
   not judged.
+- For the ECO'd blocks of release 1.3, drc judged the sign-off draw and 33 more draws (1.0 GHz) or 18
+  more (900 MHz), 0 judged markers in each; two of the windows that the ECO touched in each grade
+  were judged by none, among them the decap-only window (18,1) at x 173 um, y 10 um, which the new
+  wire u_permute.eco_nonfinite_qn crosses (runs/18_release_1.3.rst).
 - SRAM timing comes from the kit's typical view at every corner, derated by 10% instead of 5%, so
   every path through an SRAM has an estimated slack.
 - SRAM power and the IR drop rest on the macro's abstract, so they are estimates.

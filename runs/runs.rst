@@ -193,3 +193,40 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows and 20 more draws at 900 MHz)
      - 19 cells more than the base; hold buffers as the base (4,604 and 4,753)
      - 17_eco_nonfinite.rst
+   * - 17
+     - 9fe905e (make release GRADE=1000 from an empty build folder, 14 threads)
+     - views of the 1.0 GHz base; stopped in its base sign-off when the session ended, no verdict;
+       final DEF as run 18's
+     - not signed off
+     - 
+     - 
+     - 0
+     - not judged
+     - 8,938 cells
+     - 18_release_1.3.rst
+   * - 18
+     - 9fe905e (make release GRADE=1000 from an empty build folder, 14 threads from flow/flow.mk)
+     - base: SIGNOFF PASS mealhada_spmv-1000 with --release (record 21 of 21), final DEF byte for byte
+       release 1.2's; ECO: SIGNOFF PASS mealhada_spmv-1000-nonfinite with --release (record 21 of 21
+       against run 16's row), 19 cells added, 102 nets rerouted; own checks pass on both; release
+       1.3, 1.0 GHz grade
+     - +3.8 (sign-off, ECO; base +2.1)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows, and 33 more draws on the ECO)
+     - 8,941 cells (base 8,938)
+     - 18_release_1.3.rst
+   * - 19
+     - 9fe905e (make release from an empty build folder, 14 threads from flow/flow.mk)
+     - base: SIGNOFF PASS mealhada_spmv with --release (record 21 of 21), final DEF as release 1.1's
+       and 1.2's (picture byte for byte); ECO: SIGNOFF PASS mealhada_spmv-nonfinite with --release
+       (record 21 of 21 against run 16's row), 19 cells added, 106 nets rerouted; own checks pass on
+       both; release 1.3, 900 MHz grade
+     - +78.2 (sign-off, ECO; base +72.7)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows, and 18 more draws on the ECO)
+     - 8,908 cells (base 8,905)
+     - 18_release_1.3.rst
