@@ -11,8 +11,8 @@ Commit 9fe905e of main, checked out clean, each checkout with build/ linked to a
 DESIGN_JSON, whose default, design.json, gives the file list that it read before), the own checks'
 report scripts (eco/nonfinite/eco_windows.py, eco/nonfinite/handoff_tables.py), the documents, the
 run records and the layout pictures, none of the flow's inputs; the release runs used 9fe905e's
-files throughout, and the later scripts were run from /work/main on their builds where named. Every OpenROAD session ran with the 14 threads of
-flow/flow.mk.
+files throughout, and the later scripts were run from /work/main on their builds where named.
+Every OpenROAD session ran with the 14 threads of flow/flow.mk.
 
 - Run 17 (``make release GRADE=1000`` in /work/rel13_1000) built the 1.0 GHz base to its views and
   was in its base sign-off when the session that ran it ended; it has no verdict. Its final DEF
@@ -36,8 +36,9 @@ The base, 17:55 to 19:28:
 
 - Synthesis to views in 58 min. The final DEF is byte for byte run 17's (sha256
   fc4336a33cd130326ac75055d78b30952337a668ddff02ec6f526a62c89836bc), and flow/layout_picture.py on
-  it draws runs/layout_1000.png byte for byte, the picture of run 14 (release 1.2): the base is
-  release 1.2's 1.0 GHz block. Stage times (s): synthesis 28, floorplan 8, power grid 41,
+  it draws runs/layout_1000.png byte for byte, the picture of run 14 (release 1.2), whose DEF's hash
+  was not recorded; with record 21 of 21 matched, the base is taken to be release 1.2's 1.0 GHz
+  block. Stage times (s): synthesis 28, floorplan 8, power grid 41,
   placement 222, the tree 370 and its shift session 326, global route 237 and its shift session 239,
   detailed route 1,498 at 26.6 GB, the ECO stage's three sessions 68, 68 and 65 (nothing to mend),
   the SPEF 84.
