@@ -49,6 +49,10 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 # test enable is timed and buffered against the shift budget.
 set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+# The tester's 0 ns minimum also holds at the pclk edge, which runs in step with clk in shift. A
+# pclk reference for the minimum alone gives the pclk chain and the register file's clock gate
+# their hold check, and adds no setup path from pclk.
+set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
 
 # pclk ports, 40% of the shift period
 set pclk_inputs [get_ports {presetn s_apb_paddr[*] s_apb_psel s_apb_penable s_apb_pwrite s_apb_pwdata[*] scan_in[7]}]
@@ -70,7 +74,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # scan_en into the pclk chain
 # The tester drives scan_en against clk, and the same net reaches the pclk chain and the register
 # file's clock gate. Those endpoints get the shift period that the clk flops get, in place of the
-# functional crossing's bound.
+# functional crossing's bound. The hold false path from clk leaves their hold to the pclk reference.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # Resets into the other domain's synchronizer

@@ -1,8 +1,10 @@
 // One arithmetic lane: multiplies each served BF16 value by its FP32 x entry and adds the product to
 // the accumulator of its chunk, in a pipeline of two multiplier and four adder stages. A slot seen in
 // the operand register in cycle k reads its accumulator in k+2 and writes the sum back at the end of
-// k+5, so a chunk that returns no sooner than k+4 needs no forwarding. The last slot of a row also
-// pushes {row, sum} into a result FIFO, whose free entries the decoder tracks with credits.
+// k+5, so a chunk that returns no sooner than k+4 needs no forwarding. A slot that starts a row reads
+// no accumulator and may follow its chunk sooner, as after a group cut short by an early TLAST. The
+// last slot of a row also pushes {row, sum} into a result FIFO, whose free entries the decoder
+// tracks with credits.
 module spmv_lane #(
   parameter int DEPTH = 6
 ) (
@@ -197,9 +199,9 @@ module spmv_lane #(
   end
 
   // The accumulator is read two cycles after the operand and written five cycles after it, so a chunk
-  // that returned within three cycles would read a stale sum.
+  // that returned within three cycles would read a stale sum. A slot that starts a row reads none.
   chunk_spacing : assert property (@(posedge clk) disable iff (rst)
-    !(op_valid && ((mul1_valid && mul1_chunk == op_chunk) || (mul2_valid && mul2_chunk == op_chunk) || (add1_valid && add1_chunk == op_chunk))));
+    !(op_valid && !op_first && ((mul1_valid && mul1_chunk == op_chunk) || (mul2_valid && mul2_chunk == op_chunk) || (add1_valid && add1_chunk == op_chunk))));
 
   // The credits taken in the decoder keep a free entry for every row in flight.
   fifo_overflow : assert property (@(posedge clk) disable iff (rst) !(push && (occupied & write_select) != '0));
