@@ -129,8 +129,9 @@ testbench unless the table says otherwise.
        ir checks.
 
 The same review found these parts sound: the 3-cycle gather path, the two-entry input buffer, the
-spacing of at least four cycles between slots of one chunk under stalls and at group and window
-edges, the conflict rule and the STALLS count, the floating-point rules as a basis for a bit-exact
+spacing of at least four cycles between slots of one chunk under stalls and at window edges, and at
+group edges except after a group cut short by an early TLAST (there a row's first slot, which reads
+no accumulator, can follow sooner), the conflict rule and the STALLS count, the floating-point rules as a basis for a bit-exact
 model, two back-to-back windows with a ready consumer, the turn from MATRIX to LOAD, the port and SRAM
 timing budgets, the crossbar track count with a third of M7 reserved, the west pin density, the SLVT
 cap, IR drop with supply pins on M9, and the run time and memory of a flat run.

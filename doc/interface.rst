@@ -246,7 +246,7 @@ The registers are 32 bits wide, on pclk, at byte offsets of s_apb_paddr.
    * - 0
      - busy
      - the engine is active, or CTRL was written and no event round that began after the write has
-       arrived yet
+       arrived yet (a round that begins at the write's own pclk edge does not count)
    * - 1
      - clk reset seen
      - the clk side has been reset since the bit was last cleared
@@ -419,8 +419,11 @@ only a reset of clk abandons it.
 
 To stop, software writes RUN 0 and polls STATUS until busy is 0. The current window then finishes,
 no new one starts, and busy falls once the last result of the last window has been accepted on m_res,
-however long m_res_tready stays low. After a reset of clk alone, and after power-on, the engine starts only when it has
-seen RUN at 0 and then 1. Writing RUN 0 then 1 is therefore the way to restart after a clk reset.
+however long m_res_tready stays low. A window that starts waits for its beats, so the sources must
+supply every window that starts, including one that starts in the three clk cycles that the RUN 0
+write takes to reach clk. To end after a given window, software clears RUN before that window's
+matrix phase ends. After a reset of clk alone, and after power-on, the engine starts only when it
+has seen RUN at 0 and then 1. Writing RUN 0 then 1 is therefore the way to restart after a clk reset.
 
 Register port
 -------------
@@ -451,8 +454,8 @@ STATUS and STALLS
 The engine's events reach the registers in event rounds. The pclk side requests a round and the clk
 side answers with the events since its last answer: the error bits set, the conflict stall cycles
 counted and the engine's active level. The pclk side ORs the bits into STATUS, adds the count into
-STALLS and keeps the active level for busy. Rounds run back to back and take about five pclk cycles
-each, so an event shows in the registers within two rounds (about 100 ns) of happening. Reads never
+STALLS and keeps the active level for busy. Rounds run back to back and take six pclk cycles each, so
+an event shows in the registers within two rounds (120 ns) of happening. Reads never
 wait on clk, and a clear acts at once. The clk side keeps every event that arrives while it answers,
 for this round or the next, so no event is lost outside a reset.
 
@@ -470,7 +473,7 @@ so a clear while it is held is followed by the bit again within two rounds. Only
 WINDOW_ROWS - 1 leave on m_res, so a result written at a row index of WINDOW_ROWS or more never sets
 the bit, and a row that was never written leaves as +0.0. The largest finite value (0x7F7FFFFF) and
 results flushed to zero leave the bit clear. The event travels in the rounds like format or duplicate
-row, so it shows in STATUS within about 100 ns of the beat.
+row, so it shows in STATUS within two rounds (120 ns) of the beat.
 
 busy is the active level of the last round, or 1 after a CTRL write until a round that began after
 the write has arrived. The engine is active from the start of a window until the last result of its
@@ -608,7 +611,8 @@ port changes. Releasing both resets together gives the power-on state.
      - The engine, buffers, FIFOs and credits are cleared and the window in progress is lost.
        s_x_tready, s_mat_tready and m_res_tvalid fall at a clk edge, so a result packet can end
        without its TLAST. The events that the clk side holds and has not yet sent are dropped. The
-       engine stays idle until it sees RUN 0 then 1.
+       engine stays idle until it sees RUN 0 then 1. The x banks are not reset, so their words
+       survive a reset of clk.
      - APB works normally and the registers keep their values. No round runs, so busy keeps its last
        level. The first round after the reset sets STATUS bit 1 and reports the engine idle.
    * - presetn alone
@@ -617,10 +621,12 @@ port changes. Releasing both resets together gives the power-on state.
        result sent on m_res during the reset, which sets bit 6 after it.
      - The registers return to their reset values. RUN is cleared one pclk cycle before WINDOW_ROWS,
        so the clk side never samples a changing size. s_apb_pready is 0 until the synchronized presetn
-       is released, and busy reads 0 until the first round reports the engine again.
+       is released, and busy reads 0 until the first round reports the engine again, so software
+       that needs busy after a pclk reset writes CTRL first.
 
 An event round that is in flight when either side is reset can be lost, because the registers that
 would show it are reset too. An APB access begun during a pclk reset or in the first cycle after it
 waits with s_apb_pready 0 and then completes normally, and its write is kept. An access in the first
 cycle after a clk reset completes at once as usual. The first x beat accepted after a clk reset is beat
-0 of a new window, so the sources must restart their streams at a window boundary.
+0 of a new window. rst_n is the reset of the three streams, so a source holds TVALID low while it is
+low and then restarts at beat 0 of a window.

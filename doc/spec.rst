@@ -140,9 +140,12 @@ product has the exclusive OR of the operand signs.
 
 A row sums from +0.0 in slot order: the first slot adds its product to +0.0 rather than to the old
 accumulator, so a row of one product -0.0 gives +0.0. Since the chunks are interleaved, a lane sees the
-same chunk again no sooner than four cycles later, even with stalls, because the three beats of the
-other chunks each spend at least one cycle in ISS. The accumulator is read in ADD1 and written at the
-end of ADD4, exactly four cycles, so the next read of that chunk sees the write without forwarding.
+same chunk again within a group no sooner than four cycles later, even with stalls, because the three
+beats of the other chunks each spend at least one cycle in ISS. The accumulator is read in ADD1 and
+written at the end of ADD4, exactly four cycles, so the next read of that chunk sees the write without
+forwarding. After a group that an early TLAST cut short, the next group's header beats spend no cycle
+in ISS, so that group's first slots can reach a lane in the cycle after the cut slot. This is harmless,
+because the first slot of a row reads no accumulator.
 
 The row index travels with the last flag from DEC, because the next group's headers overwrite the
 header store before the row's sum is done. At a row's last slot the sum goes to the lane's result FIFO
@@ -302,7 +305,9 @@ raises the request. The clk side answers with the error bits set (the non-finite
 from release 1.3) and the conflict-stall cycles counted since its last answer, zeroes its own counts
 in the same cycle, and adds the engine's active level. The pclk side ORs the bits into its STATUS,
 adds the count into its STALLS (saturating) and keeps the active level. A clear of STATUS or STALLS therefore acts at once, and reads never wait on the
-clk domain. Rounds run back to back, and one takes about five pclk cycles.
+clk domain. Rounds run back to back and take six pclk cycles each. The request rises at a pclk edge,
+the acknowledge passes a two-flop synchronizer, the request falls, the acknowledge falls and the
+synchronized acknowledge clears, so round starts are exactly 60 ns apart.
 
 STATUS busy is the active level of the last round, or a CTRL write whose round has not come yet: it
 shows from a RUN write until a round that began after the write has arrived, and stays while the engine

@@ -298,11 +298,11 @@ netlist beside it, and was then either answered with a test or argued as below.
   falling clk edge shortens that synchronizer by half a clk cycle. ``payload_active`` loaded in every
   cycle but the answer cycle samples the engine's active level when the pclk side takes the round,
   up to about 30 ns after the answer, instead of at the answer. Both move only the timing of the
-  asynchronous rounds, which the specification gives as about five pclk cycles. Busy still reads 1
+  asynchronous rounds, which the specification gives as six pclk cycles. Busy still reads 1
   throughout the engine's activity and 0 only after it, which is what the bench checks, and the
   exact round in which it falls cannot be told at the ports.
-- Long counts in the crossing. The clk side's stall count restarts at every answer, about every 45
-  clk cycles. Bit 28 of the payload stuck at 0 (draw 6) shows only after 2^28 conflict stalls without
+- Long counts in the crossing. The clk side's stall count restarts at every answer, every 60 ns (54
+  clk cycles at 900 MHz). Bit 28 of the payload stuck at 0 (draw 6) shows only after 2^28 conflict stalls without
   an answer, which needs presetn held low for 0.3 s of stalls, and the count's saturation needs 2^32
   stalls (4.8 s). The bench simulates 40 to 80 us per second in the sign-off build, so either would
   take hours against the 40 s that all runs may take together. Both are legal stimulus and stay
