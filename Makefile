@@ -25,6 +25,7 @@ cases:
 
 units:
 	tests/unit/lane/run.sh
+	tests/unit/framing/run.sh
 	tests/unit/gather/run.sh
 	tests/unit/regs/run.sh
 

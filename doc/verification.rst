@@ -222,6 +222,21 @@ of the RTL under build/bench/mut, one with the reset synchronizer's scan bypass 
 s_x_tready stayed 1 after their resets fell) and one with the bypassed reset stuck asserted (PREADY
 stayed 0).
 
+Early TLAST after a stalled slot
+--------------------------------
+
+The top bench and its cases are fixed, so two benches of the project's own cover a group cut short
+on a held slot, with assertions on. ``tests/unit/framing/run.sh`` drives the whole block: WINDOW_ROWS
+64, a full x load, and group 0 with every row of length 2 cut by TLAST on slot 0 of chunk 0, 1 or 2
+(or slot 1 of chunk 0), whose lanes all read bank 3 at different words, so the slot is held seven
+cycles. Group 1 follows at once, and its first slots reach lanes 5 to 7 one to three cycles after the
+cut slot. Each of its four cases checks the 64 results, STATUS (format bit only), STALLS (7) and the
+cycle count against the model (381 to 390 cycles). The lane unit bench opens with 60 cut groups whose
+next first slots follow their chunk by one, two and three cycles (8, 17 and 12 of them), with the
+sums checked, and fails if none follows by one or two. Both benches failed on the RTL before the
+chunk_spacing assertion exempted a slot that starts a row (the assertion fired in lanes 5 to 7), and
+pass after it. Sign-off's bench, coverage and mutant checks do not include them.
+
 Sign-off runs of the bench
 --------------------------
 

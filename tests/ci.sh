@@ -47,6 +47,7 @@ signoff_step() {
 rtl_lane() {
     step model python3 -m unittest discover -s tests/model
     step unit_lane tests/unit/lane/run.sh
+    step unit_framing tests/unit/framing/run.sh
     step unit_gather tests/unit/gather/run.sh
     step unit_regs tests/unit/regs/run.sh
     step signoff_function signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -94,7 +95,7 @@ eco_lane &
 flow_lane &
 wait
 
-steps=(model unit_lane unit_gather unit_regs signoff_function four_state_rtl grade_design signoff_function_1000
+steps=(model unit_lane unit_framing unit_gather unit_regs signoff_function four_state_rtl grade_design signoff_function_1000
     eco_sources four_state_rtl_nonfinite signoff_function_nonfinite
     synth four_state_synth slvt_synth
     place scan_shift signoff_early floorplan_check place_def slvt_placed)

@@ -8,9 +8,9 @@ and build/flow/nonfinite, or build/flow-1000 and build/flow-1000/nonfinite). The
 each, the report.json of its sign-off run (build/signoff/NAME) and the log of the views read-back
 that the own checks ran on it (build/signoff_checks[SUFFIX]/views.log), and prints the tables of the
 integration notes' section on release 1.3 as reStructuredText: the interfaces' slack in mode func
-at SS and FF, scan_en in mode shift, and the clock, power and IR figures of sign-off. The tables in
-doc/integration.rst are this script's output, pasted in. A missing file, figure or SLACK line is a
-failure: nothing is left blank.
+at SS and FF, scan_en in mode shift to the clk and to the pclk endpoints, and the clock, power and
+IR figures of sign-off. The tables in doc/integration.rst are this script's output, pasted in. A
+missing file, figure or SLACK line is a failure: nothing is left blank.
 """
 import json
 import os
@@ -125,12 +125,15 @@ def main():
     print()
     print(table(['Interface', 'Setup SS', 'Setup FF', 'Hold SS', 'Hold FF'], rows))
     print()
-    row = ['scan_en, mode shift']
-    for corner, which in (('SS', 'setup'), ('FF', 'setup'), ('SS', 'hold'), ('FF', 'hold')):
-        base = slack(views['base'], ('shift', corner, 'scan_en'), which, builds['base'][1])
-        eco = slack(views['eco'], ('shift', corner, 'scan_en'), which, builds['eco'][1])
-        row.append(f'{eco} ({base})')
-    print(table(['Port', 'Setup SS', 'Setup FF', 'Hold SS', 'Hold FF'], [row]))
+    rows = []
+    for clock in ('clk', 'pclk'):
+        row = [f'scan_en to {clock} endpoints, mode shift']
+        for corner, which in (('SS', 'setup'), ('FF', 'setup'), ('SS', 'hold'), ('FF', 'hold')):
+            base = slack(views['base'], ('shift', corner, f'scan_en_{clock}'), which, builds['base'][1])
+            eco = slack(views['eco'], ('shift', corner, f'scan_en_{clock}'), which, builds['eco'][1])
+            row.append(f'{eco} ({base})')
+        rows.append(row)
+    print(table(['Port', 'Setup SS', 'Setup FF', 'Hold SS', 'Hold FF'], rows))
     print()
     rows = []
     for label, key, scale, digits in FIGURES:

@@ -42,17 +42,28 @@ set interfaces {
   apb_out {s_apb_prdata[*] s_apb_pready s_apb_pslverr}
   scan_in {scan_in[*]}
   scan_out {scan_out[*]}
-  scan_en {scan_en}
   resets {rst_n presetn}
 }
-proc worst {side direction ports} {
-  set ends [find_timing_paths -path_delay $side -$direction [get_ports $ports] -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
+proc worst {side direction ports {capture {}}} {
+  set to [expr {[llength $capture] ? [list -to [get_clocks $capture]] : {}}]
+  set ends [find_timing_paths -path_delay $side -$direction [get_ports $ports] {*}$to -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set slacks [lmap end $ends {get_property $end slack}]
   return [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
 }
 dict for {name ports} $interfaces {
   set direction [expr {[string match *_out $name] ? "to" : "from"}]
   puts "SLACK $mode $corner $name setup [worst max $direction $ports] hold [worst min $direction $ports]"
+}
+
+# scan_en by the clock of its endpoints. In mode shift it reaches flops and clock gates of both
+# clocks, and each side must have a setup and a hold path.
+foreach clock {clk pclk} {
+  set setup [worst max from scan_en $clock]
+  set hold [worst min from scan_en $clock]
+  puts "SLACK $mode $corner scan_en_$clock setup $setup hold $hold"
+  if {$mode eq "shift"} {
+    check [expr {$setup ne "none" && $hold ne "none"}] "$mode $corner: scan_en has setup and hold paths to $clock endpoints (setup $setup, hold $hold)"
+  }
 }
 puts [format "SLACK %s %s all setup %.1f hold %.1f" $mode $corner [worst_slack -max] [worst_slack -min]]
 finish

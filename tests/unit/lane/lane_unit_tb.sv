@@ -212,6 +212,9 @@ module lane_unit_tb;
     int cycles = 0;
     int visible[$];
     int fifo_count = 0;
+    int chunk_cycle[4] = '{-100, -100, -100, -100};
+    int close_first[4] = '{0, 0, 0, 0};
+    int spacing;
     max_fill = 0;
     while (result_index < results.size()) begin
       @(negedge clk);
@@ -250,6 +253,16 @@ module lane_unit_tb;
       // next beat, held while it would end a row without a credit
       if (beat_index < beats.size() && !(beats[beat_index].valid && beats[beat_index].last && credits == 0)) begin
         drive_beat(beats[beat_index]);
+
+        // slots that start a row soon after their chunk
+        if (beats[beat_index].valid) begin
+          spacing = cycles - chunk_cycle[beats[beat_index].chunk];
+          if (beats[beat_index].first && spacing < 4) begin
+            close_first[spacing]++;
+          end
+          chunk_cycle[beats[beat_index].chunk] = cycles;
+        end
+
         if (beats[beat_index].valid && beats[beat_index].last) begin
           credits--;
           visible.push_back(cycles + 6);
@@ -274,6 +287,11 @@ module lane_unit_tb;
       $display("lane: res_valid still high after the last row");
     end
     $display("lane: %0d beats, %0d rows, %0d cycles, %0d mismatches, up to %0d credits taken", beats.size(), results.size(), cycles, mismatches, max_fill);
+    $display("lane: first slots 1, 2 and 3 cycles after their chunk: %0d, %0d, %0d", close_first[1], close_first[2], close_first[3]);
+    if (close_first[1] == 0 || close_first[2] == 0) begin
+      mismatches++;
+      $display("lane: no first slot came 1 or 2 cycles after its chunk");
+    end
     errors += mismatches;
   endtask
 

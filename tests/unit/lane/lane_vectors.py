@@ -188,6 +188,54 @@ def lane_stream(rng, groups, bubble_chance, fill):
     return beats, results
 
 
+def cut_stream(rng, groups):
+    """Slot beats of groups cut short by an early TLAST, as this lane sees them.
+
+    A cut group ends at a slot beat before its last. When the cut slot was held by conflicts, the
+    decoder takes the next group's header beats meanwhile, so the next group's slot 0 can follow
+    the cut slot by one cycle. Each cut is followed by 0, 1 or 2 idle cycles in turn. Most cuts are on
+    a slot of chunk 0, 1 or 2, the only ones that bring a chunk back within three cycles, and the first
+    three are at slot 0 of chunk 0 of a group whose rows all have length 2.
+    """
+    beats = []
+    results = []
+    idle = 4
+    for group in range(groups):
+        beats += [None] * idle
+        if group < 3:
+            lengths = [2] * 4
+            cut = 0
+        else:
+            lengths = [rng.randint(1, 6) for _ in range(4)]
+            cut = min(4 * rng.randrange(max(lengths)) + rng.choice([0, 0, 1, 2]), 4 * max(lengths) - 2)
+        if group == groups - 1:
+            cut = 4 * max(lengths) - 1
+        rows = rng.sample(range(256), 4)
+        styles = [rng.choice(["plain"] * 6 + ["negative_zero", "cancel", "special"]) for _ in range(4)]
+        previous = [None] * 4
+        sums = [0, 0, 0, 0]
+        for beat in range(cut + 1):
+            chunk = beat % 4
+            slot = beat // 4
+            if slot >= lengths[chunk]:
+                beats.append(None)
+                continue
+            value, x = lane_operand(rng, styles[chunk], slot, previous[chunk])
+            previous[chunk] = (value, x)
+            first = slot == 0
+            last = slot == lengths[chunk] - 1
+            sums[chunk] = fadd(fmul(value, x), 0 if first else sums[chunk])
+            beats.append((value, x, chunk, int(first), int(last), rows[chunk]))
+            if last:
+                results.append((rows[chunk], sums[chunk]))
+
+        # no skipped slots after the last operand
+        while beats and beats[-1] is None:
+            beats.pop()
+        idle = group % 3
+    return beats, results
+
+
 def pop_pattern(rng, cycles):
     pattern = []
     while len(pattern) < cycles:
@@ -221,6 +269,11 @@ def main():
         part_beats, part_results = lane_stream(rng, groups, bubble_chance, fill)
         beats += part_beats
         results += part_results
+
+    # Cut groups go first, so that the three directed cuts meet no credit hold.
+    cut_beats, cut_results = cut_stream(rng, 60)
+    beats = cut_beats + beats
+    results = cut_results + results
     with open(os.path.join(args.out, "lane_ops.hex"), "w") as handle:
         for beat in beats:
             if beat is None:
