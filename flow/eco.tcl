@@ -1,7 +1,8 @@
-# Timing ECO on the routed database, one mode a session: hold buffers and setup repair with
-# extracted parasitics at both corners, then incremental routing of the nets that changed
+# Timing ECO on the routed database, one mode a session: buffers for slew, hold buffers and setup
+# repair with extracted parasitics at both corners, then incremental routing of the nets that changed
 
 source flow/flow_common.tcl
+source flow/slew.tcl
 set mode $::env(ECO_MODE)
 set tag $::env(ECO_OUT)
 
@@ -38,6 +39,7 @@ foreach corner {slow fast} {
 write_timing_reports ${tag}_before
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_pins [slew_violators]
 
 # Nothing to mend
 # The hold target covers the gap between this session, with both corners loaded, and sign-off,
@@ -52,8 +54,8 @@ if {[info exists ::env(ECO_HOLD_TARGET)]} {
   set hold_margin [expr {$hold_target + 5}]
 }
 set setup_margin 5
-if {$setup_before >= 0 && $hold_before >= $hold_target} {
-  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, at least the %d ps hold target, nothing to mend; %s is %s unchanged" \
+if {$setup_before >= 0 && $hold_before >= $hold_target && ![llength $slew_pins]} {
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, at least the %d ps hold target, no pin over the slew limit, nothing to mend; %s is %s unchanged" \
     $mode $setup_before $hold_before $hold_target [file tail $out_db] [file tail $in_db]]
   # file copy keeps the input's date, which would leave the copy older than its inputs' hashes
   file copy -force $in_db $out_db.new
@@ -90,6 +92,48 @@ foreach net [$block getNets] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# Slew on the extracted wires
+# The repairs before routing judge slew on estimated wires, so a long net can come out over the
+# limit once extracted. Its loads more than 10 um from the driver get a buffer beside the driver.
+set slew_cell BUFx4_ASAP7_75t_R
+set slew_nets {}
+set dbu [$block getDbUnitsPerMicron]
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    flow_error "slew over the limit at port $name, which the ECO does not mend"
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $slew_nets $net_name]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    flow_error "slew over the limit on $net_name, which no cell drives"
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 10 * $dbu} {
+      lappend far [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  if {![llength $far]} {
+    flow_error "slew over the limit on $net_name, with no load more than 10 um from its driver"
+  }
+  insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $far] -buffer_name eco_slew_[dict size $slew_nets] \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+  dict set slew_nets $net_name [llength $far]
+}
+puts "ECO $mode: [llength $slew_pins] pins over the slew limit on [dict size $slew_nets] nets, [dict size $slew_nets] buffers"
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization 75
 }
@@ -263,8 +307,9 @@ foreach corner {slow fast} {
 write_timing_reports ${tag}_after
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO %s: %d cells added, %d resized, %d nets routed again, %d markers; setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
-  $mode $added $resized [dict size $changed] $markers $setup_before $setup_after $hold_before $hold_after]
+puts [format "ECO %s: %d cells added, %d resized, %d nets routed again, %d markers; setup %.1f to %.1f ps, hold %.1f to %.1f ps, pins over the slew limit %d to %d" \
+  $mode $added $resized [dict size $changed] $markers $setup_before $setup_after $hold_before $hold_after \
+  [llength $slew_pins] [llength [slew_violators]]]
 # A shortfall here is reported, not fatal: the next session of this mode repairs it again, and
 # sign-off judges the final database.
 if {$setup_after < 0 || $hold_after < $hold_target} {

@@ -125,8 +125,9 @@ $(eval $(call openroad_stage,route,$(FLOW_DIR)/global_route.odb,$(FLOW_SDC)))
 # Timing ECO on the routed database, with new cells and incremental routing: functional mode, then
 # shift mode, then functional mode again, which re-times what the shift repairs changed. A session
 # that finds nothing to mend copies its input. The result is extracted and timed in both modes at
-# both corners, one session each, and the stage fails on a negative slack.
-$(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl flow/eco_check.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
+# both corners, one session each, and the stage fails on a negative slack or a pin over the slew
+# limit.
+$(FLOW_DIR)/eco.odb: $(call flow_hash,flow/eco.tcl flow/eco_check.tcl flow/slew.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/route.odb)
 	@mkdir -p $(FLOW_LOG)
 	ECO_MODE=func ECO_IN=route ECO_OUT=eco_func /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(FLOW_LOG)/eco_func.time $(OPENROAD) -log $(FLOW_LOG)/eco_func.log flow/eco.tcl
 	@cat $(FLOW_LOG)/eco_func.time
