@@ -99,38 +99,38 @@ global_route -start_incremental
 set slew_cell BUFx4_ASAP7_75t_R
 set slew_nets {}
 set dbu [$block getDbUnitsPerMicron]
+proc inst_location {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+}
 foreach name $slew_pins {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
     flow_error "slew over the limit at port $name, which the ECO does not mend"
   }
-  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
   if {[dict exists $slew_nets $net_name]} continue
-  set driver ""
-  set loads {}
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    flow_error "slew over the limit on $net_name, which has [llength $drivers] cell drivers"
   }
-  if {$driver eq ""} {
-    flow_error "slew over the limit on $net_name, which no cell drives"
-  }
-  lassign [$driver getLocation] driver_x driver_y
+  lassign [inst_location $drivers] driver_x driver_y
   set far {}
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] load_x load_y
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [inst_location $load] load_x load_y
     if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > 10 * $dbu} {
-      lappend far [[$load getInst] getName]/[[$load getMTerm] getName]
+      lappend far $load
     }
   }
   if {![llength $far]} {
     flow_error "slew over the limit on $net_name, with no load more than 10 um from its driver"
   }
-  insert_buffer -buffer_cell $slew_cell -load_pins [get_pins $far] -buffer_name eco_slew_[dict size $slew_nets] \
+  set cells [llength [$block getInsts]]
+  insert_buffer -buffer_cell $slew_cell -load_pins $far -buffer_name eco_slew_[dict size $slew_nets] \
     -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+  if {[llength [$block getInsts]] != $cells + 1} {
+    flow_error "insert_buffer added no buffer for the [llength $far] far loads of $net_name"
+  }
   dict set slew_nets $net_name [llength $far]
 }
 puts "ECO $mode: [llength $slew_pins] pins over the slew limit on [dict size $slew_nets] nets, [dict size $slew_nets] buffers"
