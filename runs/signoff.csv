@@ -23,19 +23,19 @@ mealhada_spmv-1000,bench_model_cycles,3667
 mealhada_spmv-1000,bench_peak_nnz_per_cycle,8
 mealhada_spmv-1000,bench_workload_end_ns,4572.9
 mealhada_spmv-1000,bench_workload_start_ns,906.9
-mealhada_spmv-1000,cell_area_um2,8938.06
+mealhada_spmv-1000,cell_area_um2,8945.03
 mealhada_spmv-1000,core_area_um2,24905.9
 mealhada_spmv-1000,die_area_um2,26308.4
-mealhada_spmv-1000,excepted_endpoints,415
+mealhada_spmv-1000,excepted_endpoints,20183
 mealhada_spmv-1000,exceptions,18
-mealhada_spmv-1000,hold_slack_ns,0.00946
+mealhada_spmv-1000,hold_slack_ns,0.010577
 mealhada_spmv-1000,max_delays_ns,16
 mealhada_spmv-1000,period_ns,1
-mealhada_spmv-1000,power_mw,70.1593
-mealhada_spmv-1000,setup_slack_ns,0.002083
-mealhada_spmv-1000,synth_cells,53232
+mealhada_spmv-1000,power_mw,70.2651
+mealhada_spmv-1000,setup_slack_ns,0.007229
+mealhada_spmv-1000,synth_cells,53284
 mealhada_spmv-1000,timed_endpoints,50693
-mealhada_spmv-1000,wire_length_um,358016
+mealhada_spmv-1000,wire_length_um,359685
 mealhada_spmv-1000,workload_cycle_ratio,1
 mealhada_spmv-1000-nonfinite,bench_cycles,3667
 mealhada_spmv-1000-nonfinite,bench_model_cycles,3667
