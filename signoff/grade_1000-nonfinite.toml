@@ -1,6 +1,6 @@
-# Release 1.3 on the 1.0 GHz grade: the ECO nonfinite (STATUS bit 6) on release 1.2's routed
-# database. The build folder build/flow-1000/nonfinite holds the patched sources, the patched RTL's
-# netlist, the ECO'd database and its views (eco/nonfinite/eco.mk).
+# The ECO nonfinite (STATUS bit 6) on the 1.0 GHz grade's routed base (build/flow-1000/final.odb).
+# The build folder build/flow-1000/nonfinite holds the patched sources, the patched RTL's netlist, the
+# ECO'd database and its views (eco/nonfinite/eco.mk).
 name = "mealhada_spmv-1000-nonfinite"
 design = "$flow/design.json"
 
@@ -9,7 +9,7 @@ flow = "build/flow-1000/nonfinite"
 base = "build/flow-1000"
 period_ps = "1000"
 
-# The base stays as released: no cell moved or removed, the same ports, pins and outline. The
+# The base stays as it is: no cell moved or removed, the same ports, pins and outline. The
 # power layers M8 and M9 must not change; the grid below them and the free M7 tracks are held by
 # the grid, IR and floorplan checks, and every signal layer carries the rerouted nets.
 [frozen]

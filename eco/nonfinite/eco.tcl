@@ -227,9 +227,16 @@ foreach pin {A1 A2} {
   if {[llength $source] && [string match {u_xload.ev_x_format*} [[lindex $source 0] getName]]} continue
   set reset_term [pin_net $pending_gate $pin]
 }
-set reset_inverter [driver_inst $reset_term]
-if {$reset_term eq "" || $reset_inverter eq "NULL"} {
+if {$reset_term eq ""} {
   eco_error "no reset term on [$pending_gate getName]"
+}
+# Repair may have put buffers between the inverter and the gate
+set reset_inverter [driver_inst $reset_term]
+while {$reset_inverter ne "NULL" && [string match BUF* [master_of $reset_inverter]]} {
+  set reset_inverter [driver_inst [pin_net $reset_inverter A]]
+}
+if {$reset_inverter eq "NULL"} {
+  eco_error "no driver of the reset term on [$pending_gate getName]"
 }
 expect_master $reset_inverter INV*
 set reset_root [pin_net $reset_inverter A]
