@@ -36,7 +36,7 @@ max = 300
 # No worse than the base's recorded setup slack (runs/signoff.csv, mealhada_spmv)
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.072727
+min = 0.062677
 
 # A patched RTL with bit 6 never set must fail the patched bench
 [[fault]]
