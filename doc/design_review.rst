@@ -491,3 +491,57 @@ each has the run or check that answers it (runs/17_eco_nonfinite.rst).
      - The [frozen] layers are the power layers M8 and M9, which the ECO must not touch; the grid
        below and the free M7 tracks are held by the grid, IR and floorplan checks.
      - signoff frozen on each ECO'd database.
+
+Faults found after release 1.3
+------------------------------
+
+These faults of the released blocks were found after release 1.3: R34 in the shift constraints, R35
+in the lane's assertion, and R36 by sign-off of the layout that fixed R34. Each has the run or test
+that answers it (runs/19_scan_en_hold.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R34
+     - high
+     - Mode shift gave scan_en an input delay against clk alone, and the hold false path from clk to
+       pclk then removed hold on every path from scan_en to a pclk endpoint: the SE pins of chain 7
+       (58 flops) and the test enable of the register file's clock gate. No mode timed that hold, so
+       neither the flow's repair nor sign-off saw it, and a tester edge with 0 ns of hold could
+       shift or capture the wrong value in the pclk chain.
+     - shift.sdc adds a pclk reference for scan_en's 0 ns minimum only (-add_delay). The pclk
+       endpoints get hold checks and repair at every corner, and no setup path starts from pclk, so
+       the 1.111 ns crossing bound stays off the scan_en tree.
+     - tests/own/views_interfaces.tcl reports scan_en to clk and to pclk endpoints apart and fails
+       when either has no hold path (seen failing on a view of the old constraints). Runs 20 and 21:
+       scan_en's hold to pclk endpoints +71.1 / +29.0 ps (1.0 GHz) and +48.3 / +18.1 ps (900 MHz)
+       at SS / FF, with no buffer added for them; to clk endpoints +64.6 / +35.8 and +100.7 / +41.9
+       ps.
+   * - R35
+     - medium
+     - An early TLAST on a slot of chunk 0, 1 or 2 that bank conflicts hold in ISS. The next group's
+       header beats take no ISS cycle, so its first slot of that chunk reaches a lane one to three
+       cycles after the cut slot, and chunk_spacing stopped the simulation, although results, the
+       format bit and STALLS were right.
+     - The assertion exempts a slot that starts a row (op_first), which reads no accumulator. It is
+       not synthesized, but the netlist's structure changed with it (53,284 cells against 53,232),
+       since the elaborated module's order feeds the mapper.
+     - tests/unit/framing (the whole block, four cases) and the lane unit bench's cut groups fail
+       on the old assertion and pass on the new one (doc/verification.rst).
+   * - R36
+     - medium
+     - Slew is repaired before routing on estimated wires. In run 21 one scan-joint net from the
+       permutation column to the gather stage (24 fF of wire on an SDFHx1) read 343.4 ps of slew at
+       SS once extracted, against the 320 ps limit, and sign-off's electrical check failed.
+     - The ECO stage reads the pins over the slew limit from the extracted timing and gives such a
+       net a BUFx4 beside its driver for its loads more than 10 um away; its check fails the stage
+       on any pin over the limit.
+     - Run 21's ECO stage found the 4 pins on 1 net and added one BUFx4; sign-off then passed
+       electrical 13 of 13 (worst slew 269.3 ps at SS). eco_check failed on run 20's eco.odb with
+       the limit lowered to 200 ps in a scratch copy (1,504 pins).

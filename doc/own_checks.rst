@@ -208,6 +208,8 @@ netlist with the SPEF at each corner, which must annotate every driven net. The 
 (func, shift and the timing model's) are read in OpenSTA sessions that never source the signoff
 command's SDC helper: each must have no line that sources a file, leave the helper undefined after
 reading, and raise no warning; the mode SDCs then give the slack of each interface at SS and FF.
+scan_en's slack is given apart for its clk and its pclk endpoints, and in mode shift each side must
+have a setup and a hold path.
 The script also measures the Liberty abstract against the netlist with the SPEF, interface by
 interface (s_mat, s_x, m_res, APB) and corner by corner: the latest and earliest arrival at the
 interface's outputs, and the latest and earliest input arrival that meets setup and hold, each
@@ -218,7 +220,10 @@ failure. The script ends with READBACK PASS or READBACK FAIL and the count.
 
 It was seen to fail on a LEF cut at 50 kB (OpenROAD's parser stops, and eight checks fail), on a
 SPEF with one net removed (three annotation checks fail), and on a func.sdc view with a line that
-sources the signoff command's helper added at its top (the stand-alone check fails). Not checked:
+sources the signoff command's helper added at its top (the stand-alone check fails). On run 21's
+build with a shift.sdc view written from the constraints before scan_en had a pclk reference, the
+shift session at SS failed with no hold path from scan_en to a pclk endpoint
+(runs/19_scan_en_hold.rst). Not checked:
 the constraints at the typical corner, and the Liberty's accuracy, which is measured only.
 
 Planted faults

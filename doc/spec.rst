@@ -342,10 +342,10 @@ idle. After a reset of clk alone the clk side answers only a request that it has
 round can never deliver a stale or partly reset payload.
 
 Modes are func and shift. In shift, scan_en and scan_mode are 1 and both clocks run at 100 MHz.
-Functional mode holds scan_en at 0, and shift mode times it as an input with 4 ns of the 10 ns period
-against both clocks, so that its buffered tree to every SE pin and test enable meets the shift
-budget and the hold check. Eight
-scan chains each hold flops of one clock only: seven for clk and one for pclk. Clock gates
+Functional mode holds scan_en at 0. Shift mode times it as an input with 4 ns of the 10 ns period
+against clk and a minimum of 0 against both clocks, so that its buffered tree to every SE pin and
+test enable meets the shift budget, and the hold check at the flops and clock gates of each clock.
+Eight scan chains each hold flops of one clock only: seven for clk and one for pclk. Clock gates
 (spmv_clock_gate on ICGx1_ASAP7_75t_R) gate each lane, the header store and the register file, with
 scan_en on the test enable. Every gate's enable includes its domain's synchronized reset, because a
 synchronous reset does nothing behind a closed gate.

@@ -61,17 +61,17 @@ mealhada_spmv-nonfinite,bench_model_cycles,3667
 mealhada_spmv-nonfinite,bench_peak_nnz_per_cycle,8
 mealhada_spmv-nonfinite,bench_workload_end_ns,4980.2
 mealhada_spmv-nonfinite,bench_workload_start_ns,907.3
-mealhada_spmv-nonfinite,cell_area_um2,8908.06
+mealhada_spmv-nonfinite,cell_area_um2,8892.82
 mealhada_spmv-nonfinite,core_area_um2,24905.9
 mealhada_spmv-nonfinite,die_area_um2,26308.4
-mealhada_spmv-nonfinite,excepted_endpoints,422
+mealhada_spmv-nonfinite,excepted_endpoints,20196
 mealhada_spmv-nonfinite,exceptions,18
-mealhada_spmv-nonfinite,hold_slack_ns,0.010182
+mealhada_spmv-nonfinite,hold_slack_ns,0.009318
 mealhada_spmv-nonfinite,max_delays_ns,16.222
 mealhada_spmv-nonfinite,period_ns,1.111
-mealhada_spmv-nonfinite,power_mw,64.7248
-mealhada_spmv-nonfinite,setup_slack_ns,0.078163
+mealhada_spmv-nonfinite,power_mw,64.6861
+mealhada_spmv-nonfinite,setup_slack_ns,0.07182
 mealhada_spmv-nonfinite,synth_cells,53338
 mealhada_spmv-nonfinite,timed_endpoints,50713
-mealhada_spmv-nonfinite,wire_length_um,356605
+mealhada_spmv-nonfinite,wire_length_um,357444
 mealhada_spmv-nonfinite,workload_cycle_ratio,1
