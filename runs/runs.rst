@@ -230,3 +230,28 @@ with 5% derates and 35 ps setup uncertainty; before the clock tree they use idea
      - router 0, drc 0 (56 windows, and 18 more draws on the ECO)
      - 8,908 cells (base 8,905)
      - 18_release_1.3.rst
+   * - 20
+     - f8e24c0 (make views GRADE=1000 from an empty build folder, 14 threads), ECO nonfinite at
+       bfae29d
+     - base: SIGNOFF PASS mealhada_spmv-1000 with --record, own checks 7 of 7, scan_en hold to pclk
+       endpoints timed; ECO: SIGNOFF PASS mealhada_spmv-1000-nonfinite with --record, 19 cells added, 120 nets rerouted, setup +21.8 ps; 1.0 GHz grade
+     - +7.2 (sign-off, base)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 8,945 (base)
+     - 19_scan_en_hold.rst
+   * - 21
+     - f8e24c0 (make global_route then make views from an empty build folder, 14 threads), ECO stage
+       again at 07e3bba, ECO nonfinite at 4e362a6
+     - base: sign-off FAIL on slew (4 pins on one net), then, after the ECO stage's slew mend,
+       SIGNOFF PASS mealhada_spmv with --record, own checks 7 of 7; ECO: SIGNOFF PASS mealhada_spmv-nonfinite with --record, 19 cells added, 110 nets rerouted, setup +71.8 ps; 900 MHz
+       grade
+     - +62.7 (sign-off, base)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - router 0, drc 0 (56 windows)
+     - 8,890 (base)
+     - 19_scan_en_hold.rst

@@ -42,19 +42,19 @@ mealhada_spmv-1000-nonfinite,bench_model_cycles,3667
 mealhada_spmv-1000-nonfinite,bench_peak_nnz_per_cycle,8
 mealhada_spmv-1000-nonfinite,bench_workload_end_ns,4572.9
 mealhada_spmv-1000-nonfinite,bench_workload_start_ns,906.9
-mealhada_spmv-1000-nonfinite,cell_area_um2,8940.82
+mealhada_spmv-1000-nonfinite,cell_area_um2,8947.79
 mealhada_spmv-1000-nonfinite,core_area_um2,24905.9
 mealhada_spmv-1000-nonfinite,die_area_um2,26308.4
-mealhada_spmv-1000-nonfinite,excepted_endpoints,422
+mealhada_spmv-1000-nonfinite,excepted_endpoints,20196
 mealhada_spmv-1000-nonfinite,exceptions,18
-mealhada_spmv-1000-nonfinite,hold_slack_ns,0.009528
+mealhada_spmv-1000-nonfinite,hold_slack_ns,0.011067
 mealhada_spmv-1000-nonfinite,max_delays_ns,16
 mealhada_spmv-1000-nonfinite,period_ns,1
-mealhada_spmv-1000-nonfinite,power_mw,70.1645
-mealhada_spmv-1000-nonfinite,setup_slack_ns,0.003768
+mealhada_spmv-1000-nonfinite,power_mw,70.2701
+mealhada_spmv-1000-nonfinite,setup_slack_ns,0.021845
 mealhada_spmv-1000-nonfinite,synth_cells,53338
 mealhada_spmv-1000-nonfinite,timed_endpoints,50713
-mealhada_spmv-1000-nonfinite,wire_length_um,358265
+mealhada_spmv-1000-nonfinite,wire_length_um,359937
 mealhada_spmv-1000-nonfinite,workload_cycle_ratio,1
 mealhada_spmv-nonfinite,bench_cycles,3667
 mealhada_spmv-nonfinite,bench_model_cycles,3667
