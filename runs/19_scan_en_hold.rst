@@ -104,9 +104,12 @@ The own checks: floorplan, scan_shift, four_state, slvt_share, views (READBACK P
 (LEF_COMPARE PASS against release 1.1's abstract).
 
 That sign-off ran on the build that the ECO stage of f8e24c0 made. The ECO stage changed after it
-(the slew mend, run 21 below); with no pin over the slew limit on this build (0 in sign-off and in
-the stage's own reading) the new stage takes the same branches, but it was not run on this build,
-and make was told (-o) to keep its eco.odb for the ECO nonfinite below.
+(the slew mend, run 21 below), so make was told (-o) to keep run 20's eco.odb for the ECO nonfinite
+below, and the stage of the current flow (07e3bba) ran afterwards on a copy of run 20's build
+(/var/cache/r20_check, ``make GRADE=1000 final``, 1,275 s, 29.3 GB): it read 0 pins over the slew
+limit, added the same buffer, and wrote eco.odb and final.def byte for byte run 20's (sha256
+a8740265... and d80ff9ab...). Its first try was killed by the kernel (24.2 GB) while two ECO
+sign-offs ran beside it.
 
 Run 21: the 900 MHz grade
 -------------------------
@@ -270,4 +273,6 @@ Not done
 
 - The release runs (``make release`` of one commit from empty build folders) were not made for
   these layouts; the sign-off ran with --record on the run builds.
-- Run 20's base was not built again with the ECO stage's slew mend (see above).
+- No drc draws beyond sign-off's own were made. eco/nonfinite/eco_windows.py on each ECO and its
+  sign-off draw: 87 windows touched, 26 judged, 61 not (1.0 GHz); 89 touched, 28 judged, 61 not
+  (900 MHz); ECO_WINDOWS FAIL on both, so R30 stays unmet.

@@ -9,9 +9,10 @@ It is a flat ASAP7 block with ten fakeram7_256x32 macros in two speed grades wit
 GRADE=1000`), each also built with the ECO nonfinite (STATUS bit 6).
 
 The layouts of the current flow are runs 20 (1.0 GHz) and 21 (900 MHz), built from empty folders at
-commit f8e24c0 with the flow fixes that followed during the runs (runs/19_scan_en_hold.rst). Their
-shift constraints time hold from scan_en into the pclk chain and the register file's clock gate,
-which releases 1.0 to 1.3 left untimed (design review R34). Each base and each ECO nonfinite on it
+commit f8e24c0 with the flow fixes that followed during the runs; run 20's base, built before the
+ECO stage's slew mend, was built again by the current stage byte for byte (runs/19_scan_en_hold.rst).
+Their shift constraints time hold from scan_en into the pclk chain and the register file's clock
+gate, which releases 1.0 to 1.3 left untimed (design review R34). Each base and each ECO nonfinite on it
 gave SIGNOFF PASS with --record. No release run (`make release` of one commit from an empty build)
 has been made of them, so the last release is still 1.3 (commit 9fe905e), with the constraint fault
 above.
@@ -90,7 +91,7 @@ the current flow. Each ECO'd block keeps its base's abstract.
 | Base left in place | no cell moved or removed, ports, pins, outline, M8 and M9 unchanged | 0 moved, 0 removed, 19 added, 120 nets rerouted; frozen 7 of 7 | 0 moved, 0 removed, 19 added, 110 nets rerouted; frozen 7 of 7 | signoff goals and frozen |
 | Size, power, IR drop | reported | cell area 8,947.79 um2 (base 8,945.03), 70.2701 mW (70.2651), IR 1.11% (1.11%) | cell area 8,892.82 um2 (base 8,890.07), 64.6861 mW (64.6817), IR 1.22% (1.22%) | signoff placement, power, ir |
 | Own checks on the ECO'd build | pass | 7 of 7 (views READBACK PASS, abstract equal to release 1.1's) | 7 of 7 (views READBACK PASS, abstract equal to release 1.1's) | tests/signoff.sh with ECO=nonfinite |
-| drc on the windows that the ECO touched (R30) | every touched window judged, no marker | not met: only the sign-off draw (56 windows, 0 judged markers) | not met: only the sign-off draw (56 windows, 0 judged markers) | signoff drc |
+| drc on the windows that the ECO touched (R30) | every touched window judged, no marker | not met: the sign-off draw alone (0 judged markers) judged 26 of the 87 touched windows | not met: the sign-off draw alone (0 judged markers) judged 28 of the 89 touched windows | signoff drc, eco/nonfinite/eco_windows.py |
 
 ## Status
 
@@ -112,9 +113,6 @@ Open (both grades unless named):
 
 - No release run of runs 20 and 21's flow has been made; the last release, 1.3, has the shift
   constraint fault R34.
-- Run 20's base was built with the ECO stage before its slew mend (07e3bba) and signed off; the
-  stage of the current flow was not run on it. Its extracted timing had no pin over the slew limit,
-  so the new stage takes the same branches there.
 - The Liberty views are planning views only. write_timing_model takes clock-to-output arcs from the
   late analysis alone and sets derates aside, so their error against the netlist with the SPEF is
   measured and optimistic (doc/integration.rst); no early Liberty was written. Top-level sign-off
