@@ -18,7 +18,8 @@ view's error. Both grades' views are built by ``make views`` into their own fold
 Every figure of the 900 MHz grade below comes from run 21, and every figure of the 1.0 GHz grade
 from run 20 (runs/19_scan_en_hold.rst). Each run laid its grade out from an empty build folder at
 commit f8e24c0, and the ECO nonfinite was then applied to each new base. Run 21's ECO stage ran
-again at commit 07e3bba, which also mends slew on the extracted wires. These layouts replace those
+again at commit 07e3bba, which also mends slew on the extracted wires, and that stage rebuilt run
+20's base byte for byte. These layouts replace those
 of releases 1.1 to 1.3, because mode shift now also times scan_en against pclk, which gives the pclk
 scan chain and the register file's clock gate a hold check and repair. Each figure names its source:
 sign-off (``signoff run``) on that build, through its report.json, or OpenSTA on the views that
